@@ -1,0 +1,263 @@
+Merida-PXB interface
+====================
+
+All ports are synchronous to ``clk`` unless the table says otherwise. A
+transfer on a valid/ready port happens in a cycle in which both are high.
+Output ports come from registers.
+
+Top ports (``merida_pxb``)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - function
+   * - ``geoN_valid`` (N = 0 to 5)
+     - in
+     - 1
+     - north (N = 0 to 2), south (3 to 5)
+     - beat valid
+   * - ``geoN_ready``
+     - out
+     - 1
+     - as above
+     - beat accepted when high with ``geoN_valid``
+   * - ``geoN_data``
+     - in
+     - 128
+     - as above
+     - beat
+   * - ``geoN_par``
+     - in
+     - 16
+     - as above
+     - even parity of each byte of ``geoN_data``
+   * - ``geoN_kind``
+     - in
+     - 2
+     - as above
+     - 0 vertex, 1 triangle, 2 configuration
+   * - ``geoN_kpar``
+     - in
+     - 1
+     - as above
+     - parity of ``geoN_kind``
+   * - ``rasN_valid`` (N = 0, 1)
+     - out
+     - 1
+     - east
+     - flit valid
+   * - ``rasN_flit``
+     - out
+     - 136
+     - east
+     - flit
+   * - ``rasN_par``
+     - out
+     - 17
+     - east
+     - even parity of each flit byte, bit 16 for the header
+   * - ``rasN_src``
+     - out
+     - 3
+     - east
+     - source partition of the flit
+   * - ``rasN_spar``
+     - out
+     - 1
+     - east
+     - parity of ``rasN_src``
+   * - ``rasN_perr``
+     - out
+     - 1
+     - east
+     - the flit or its sideband failed the output parity check
+   * - ``rasN_credit``
+     - in
+     - 1
+     - east
+     - one pulse for each flit that the receiver frees
+   * - ``lnkN_valid`` (N = 0 to 2)
+     - out
+     - 1
+     - west
+     - flit valid
+   * - ``lnkN_flit``, ``lnkN_par``, ``lnkN_src``
+     - out
+     - 136, 17, 3
+     - west
+     - as for the rasterizer ports
+   * - ``lnkN_owner``
+     - out
+     - 2
+     - west
+     - owners of the far die that take the flit (bit 0 owner 2e, bit 1 owner
+       2e+1, e = (die_id + 1 + N) mod 4)
+   * - ``lnkN_spar``
+     - out
+     - 1
+     - west
+     - parity of ``lnkN_src`` and ``lnkN_owner``
+   * - ``lnkN_perr``
+     - out
+     - 1
+     - west
+     - as for the rasterizer ports
+   * - ``lnkN_credit``
+     - in
+     - 1
+     - west
+     - as for the rasterizer ports
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, asserted low, asynchronous to ``clk`` (synchronized inside)
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, in, in, out, in
+     - 1
+     - west
+     - test access port, on ``tck``; ``tdo`` changes on the falling edge
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - west
+     - scan shift enable, test mode (0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - west
+     - scan chains
+   * - ``die_id``
+     - in
+     - 2
+     - west
+     - static strap, the die's number on the board
+   * - ``err``
+     - out
+     - 1
+     - west
+     - OR of every sticky error bit
+
+Parameters: ``QUEUE_DEPTH`` (6), ``CREDITS`` (16), ``IDCODE``
+(``32'h1A75_0001``, whose manufacturer field [11:1] is set at chip
+integration).
+
+Partition ports (``pxb_source``)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset tree, asserted low
+   * - ``die_id``
+     - in
+     - 2
+     - static strap
+   * - ``geo_valid``, ``geo_ready``, ``geo_data``, ``geo_par``, ``geo_kind``,
+       ``geo_kpar``
+     - in, out, in, in, in, in
+     - 1, 1, 128, 16, 2, 1
+     - geometry stream, as at the top
+   * - ``enq``
+     - out
+     - 5
+     - one-cycle pulse for each committed flit: bit 0 ``ras0``, bit 1
+       ``ras1``, bit 2+k link k
+   * - ``grant``
+     - in
+     - 5
+     - one-hot grant of one output, at most one bit a cycle
+   * - ``flit_valid``
+     - out
+     - 1
+     - flit of a grant, two cycles after the grant
+   * - ``flit``, ``flit_par``
+     - out
+     - 136, 17
+     - flit and its byte parity
+   * - ``flit_owner``, ``flit_opar``
+     - out
+     - 2, 1
+     - owner mask of a link flit (zero for a rasterizer flit) and its parity
+   * - ``bist_run``
+     - in
+     - 1
+     - BIST run level, already in the ``clk`` domain
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1
+     - run finished, and a compare failed in it
+   * - ``err``
+     - out
+     - 1
+     - sticky error of the partition
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan chains, one segment of each top chain
+
+Parameter: ``QUEUE_DEPTH``.
+
+Test access port registers
+--------------------------
+
+The instruction register is 4 bits wide and loads IDCODE on a test access
+port reset. Capture-IR loads ``0001``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - bits
+   * - IDCODE
+     - ``0001``
+     - identification
+     - 32
+   * - BIST_CTRL
+     - ``0100``
+     - run bit; 1 starts a run on all partitions, 0 stops it
+     - 1
+   * - BIST_STATUS
+     - ``0101``
+     - ``[5:0]`` done, ``[11:6]`` fail, one bit per partition
+     - 12
+   * - ERR_STATUS
+     - ``0110``
+     - ``[5:0]`` partition errors, ``[10:6]`` output errors (``ras0``,
+       ``ras1``, ``lnk0`` to ``lnk2``)
+     - 11
+   * - BYPASS
+     - ``1111`` and every other code
+     - bypass
+     - 1
+
+BIST_CTRL captures the current run bit and updates it in Update-DR. Status
+registers capture in Capture-DR and ignore Update-DR. A fail bit reads 1 only
+with its done bit.
