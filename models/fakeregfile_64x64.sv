@@ -1,0 +1,23 @@
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [63:0] wdata_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic        wclk,
+  input  logic        rclk
+);
+
+  logic [63:0] memory [64];
+
+  always @(posedge wclk) begin
+    if (wen_in) memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) rdata_out <= memory[raddr_in];
+  end
+
+endmodule
