@@ -261,3 +261,120 @@ port reset. Capture-IR loads ``0001``.
 BIST_CTRL captures the current run bit and updates it in Update-DR. Status
 registers capture in Capture-DR and ignore Update-DR. A fail bit reads 1 only
 with its done bit.
+
+Colliding requests
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, the testbench must accept either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - requests
+     - resource
+     - outcome
+   * - lookup tag write and mirror flush
+     - tag macros
+     - They never overlap. A flush holds ``geo_ready`` low and waits until
+       every earlier triangle has finished in the partition before its 64
+       zero writes start, and no lookup runs during them. Every triangle
+       before the flush point is looked up in the old mirror and every
+       triangle after it in the flushed mirror.
+   * - flush requested by a poisoned fill and triangles already accepted
+     - tag macros, mirror suspect state
+     - The triangles accepted before the request reaches the ingress finish
+       first, and every triangle flit that the packer writes while the mirror
+       is suspect is poisoned. How many triangles fall in this window depends
+       on timing.
+   * - vertex write and read of the same vertex buffer word
+     - vertex macros
+     - The write of vertex n is held back while any triangle in flight names
+       a vertex m with n - m >= 128, so a vertex that is still to be read is
+       never overwritten. A read of a word that is written in the same cycle
+       returns the old word.
+   * - tag read and tag write of the same word in one cycle
+     - tag macros
+     - The macro returns the old word. When the vertex looked up in the
+       previous cycle had the same slot, the lookup takes that vertex's
+       written tag instead, for the owners that it wrote, so every lookup sees
+       every earlier write. An uncached vertex writes nothing and is not
+       bypassed.
+   * - credit pulse and grant for one output in one cycle
+     - credit counter
+     - Both apply, so the counter adds the credit and takes the grant. A grant
+       needs a credit already in the counter. A pulse at the ``*_credit``
+       port in cycle c can be spent by a grant in cycle c + 3 at the
+       earliest.
+   * - enqueue pulse and grant for one count in one cycle
+     - arbiter count (source, output)
+     - Both apply and the count is unchanged. A pulse that reaches the centre
+       register can be granted in the same cycle, even when the count is
+       zero.
+   * - configuration beat and triangles in flight
+     - tile shift, owner table, mirrors, vertex counter
+     - The configuration beat waits until every earlier triangle has written
+       its last flit to the owner queues, then takes effect. Every beat before
+       it uses the old setting and every beat after it the new one.
+   * - BIST run and traffic
+     - all eight macros, ``geo_ready``
+     - ``geo_ready`` falls when a run starts. After the run ends or is
+       stopped, the partition stays not ready until the next ``rst_n``.
+   * - two outputs picking the same source in one cycle
+     - the source's single grant
+     - The source accepts the lowest-numbered output (the bit order of
+       ``grant``: ``ras0``, ``ras1``, ``lnk0``, ``lnk1``, ``lnk2``). The other
+       outputs make no grant in that cycle, and their round-robin pointers
+       do not move past the source.
+   * - queue write and release of an entry in one cycle
+     - owner queue
+     - Allowed. A queue that is full at the start of the cycle takes the
+       write into the entry freed in that cycle.
+   * - flits of different sources at one output
+     - output port
+     - Order free. Flits of one source to one owner leave in the order that
+       the packer wrote them.
+
+Resets
+------
+
+The two resets belong to different clock domains and can be asserted
+independently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 42 30
+
+   * - reset
+     - minimum length
+     - effect when asserted alone
+     - first cycle after it
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Clears every ``clk`` register, drops every ``ready`` and ``valid``,
+       reloads each credit counter with ``CREDITS`` and ignores ``*_credit``
+       pulses while it lasts. The internal reset lasts while ``rst_n`` is low and three
+       cycles more (synchronizer and reset tree). The mirrors are flushed
+       when it ends. The test access port is not touched.
+     - ``geo_ready`` stays low through the internal reset and the 64-cycle
+       flush, and the first beat is accepted in the first cycle in which it
+       is high. Outputs send no flit before a new beat has been accepted.
+       Test access port transfers are accepted in every cycle.
+   * - ``trst_n``
+     - 3 ``tck`` cycles, with ``tck`` running
+     - Resets the test access port synchronously to ``tck``. The
+       instruction register loads IDCODE and the BIST run bit is cleared, so
+       a run in progress stops. Traffic is not touched.
+     - IDCODE is the current instruction, so a data register scan reads the
+       identification code. Geometry beats and credits are accepted as
+       before, unless a BIST run had started, in which case ``geo_ready``
+       stays low until the next ``rst_n``.
+
+Every receiver of the five outputs is reset by the same ``rst_n`` and
+discards the flits that it holds, and it returns no credit for them.
+
+``rst_n`` is asserted on all four dies of the board together, and for at
+least the time that the links need to drain. A die reset alone would leave
+the other dies' mirrors naming vertices that its owners have lost, and a reset
+between the two flits of a fill would leave the owner out of step.

@@ -372,7 +372,10 @@ Vertex buffer and tags
        each half ``[25:0]`` tag, ``[26]`` valid, ``[31:27]`` zero
 
 Macro 0 is read only by the read stage and macros 1 to 3 only by the packer,
-so each read port makes at most one read a cycle.
+so each read port makes at most one read a cycle. A vertex is read at the
+earliest one cycle after its last write (the triangle beat that names it
+follows its second beat), so the read of a word written at the same edge
+never occurs in normal operation.
 
 Parity and error handling
 -------------------------
@@ -511,7 +514,15 @@ made in the same cycle, and the read returns the old word. The engines sweep
 ``geo_ready`` falls when a run starts. After the run ends or is stopped, the
 partition stays not ready until the next ``rst_n``, since BIST overwrites the
 vertex buffer and the tags. Clearing the run bit stops a run. Done and fail
-are reported per partition, fail only together with done.
+are reported per partition, fail only together with done, and fail is stable
+whenever done reads 1.
+
+A run starts only when the run bit changes from 0 to 1. The run level
+belongs to the test access port, so ``rst_n`` neither clears it nor starts a
+run with it. A core reset stops a run in progress and clears done and fail,
+and a run bit left at 1 across ``rst_n`` starts nothing. A run is started on
+an idle block. Flits that are in the partition when a run starts leave with
+unspecified contents.
 
 Sizes
 -----

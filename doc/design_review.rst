@@ -1,0 +1,204 @@
+Merida-PXB design review
+========================
+
+The architecture plan was reviewed before design work by engineers who had no
+part in it. They worked concrete cases through the plan (ordinary traffic,
+limits, errors and mode changes, and the area, timing and power budgets) and
+reported only faults that they could show with a failing case. A second
+reading added the cases DR-13 to DR-17 on resets, counter wrap and parity.
+Every case was fixed in the specification or in the floorplan, and no target
+was relaxed.
+
+Testbench runs are named by their plusargs. Layout runs are kept with their
+records under ``runs/``. The random runs (``+test=random`` with seeds 1 and 2)
+mix hits, misses, configuration and random credit delays, so they exercise
+most cases together as well.
+
+.. list-table:: Review cases
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - A partition requested an output for as long as it held flits that were
+       not yet granted. The grant takes at least two cycles to come back, so a
+       lone flit in an idle queue was granted two or three times. Each extra
+       grant spent a credit that never returned, and after about a dozen idle
+       gaps the output had no credit left and the partition stalled.
+     - The partition raises one registered enqueue pulse for each committed
+       flit and output. The arbiter keeps 30 counts (source by output) of
+       flits committed and not yet granted, and grants only while a count or
+       an arriving pulse is non-zero.
+     - ``+test=sparse`` (isolated flits and idle gaps on every output, more
+       flits than any output has credits, and a drain check at the end)
+   * - DR-2
+     - serious
+     - In the triangle (64, 65, 128), vertices 64 and 128 share slot 0. Vertex
+       128 was marked uncached but left as an ordinary vertex flit with a
+       slot, so the owner wrote it into slot 0 while the mirror still held 64.
+       That triangle and every later hit on 64 used the wrong vertex.
+     - Uncached vertices have a flit kind of their own and go to two records
+       per source outside the cache, chosen by flags in the triangle flit. A
+       vertex is uncached when an earlier vertex of the same triangle holds
+       its slot with another tag, and its lookup writes nothing.
+     - ``+test=conflict`` (the triangle (64, 65, 128), mesh rows 64 vertices
+       wide, repeated vertices and back-to-back triangles on the same slots)
+   * - DR-3
+     - serious
+     - A triangle for both owners of one far die was queued twice and sent
+       twice over the link. The link then carried the same order tag twice
+       from one source, and the order check failed on legal traffic.
+     - The flits for the two owners of a far die are identical. A link order
+       FIFO keeps one entry for each packer flit with a 2-bit owner mask, and
+       the link sends the flit once with that mask on ``lnkN_owner``.
+     - ``+test=conflict``, whose triangles to both owners of a far die must
+       leave the link once with owner mask 11
+   * - DR-4
+     - serious
+     - The four 64-bit vertex macros hold the 256-bit record with no room for
+       its 32 parity bits. A bit flipped at the input or in a macro left with
+       good parity, and a flipped upper index bit could hit a stale tag and
+       name the wrong vertex with good parity.
+     - Every byte is checked at the ingress. Flops beside the vertex macros
+       (128 x 4) keep a folded parity bit per quarter, and a read that
+       disagrees with it poisons the flits built from it. A configuration
+       beat that fails parity is dropped and counts as a sequence error.
+     - ``+test=parity``, which injects a single-bit error in each field class
+       and checks the flits against the specification's error table
+   * - DR-5
+     - serious
+     - A core reset alone reloaded the credit counters while the receivers
+       still held flits, so a full receiver could be sent twice its depth.
+     - The receivers of all five outputs are on the block's ``rst_n`` and
+       discard their flits on it. Credit pulses are ignored during reset, and
+       ``CREDITS`` is the receiver depth (16).
+     - ``+test=reset`` (a core reset in mid-traffic with full receivers, and
+       an access in the first cycle after it)
+   * - DR-6
+     - serious
+     - The narrowest spine cut carries 825 flit wires. At 60% use of M4 and
+       M6 they need about 38 um, and about 44 um with the M6 straps and the
+       control wires, against 30 um set aside in a 45 um spine.
+     - The spine is widened to about 60 um, which sets the partitions at
+       about 159 x 89 um and the die at about 510 x 255 um, as the floorplan
+       description derives.
+     - first top-level placement and global route, with the congestion map in
+       its run record
+   * - DR-7
+     - serious (estimate)
+     - A 50 um checkerboard gives each rail one bump per 5,000 um2. An
+       estimate scaled to this kit puts the drop of the top grid alone at
+       2.1% or more at the estimated 1.3 W/mm2, above the 1.9% share that the
+       plan gave it.
+     - The budget is split 0.3% to the partition and 2.1% to the top, 2.4% at
+       virus power in all (3% at 1.25 times). The M7 to M9 straps are set
+       from the bump geometry, with several M9 straps of each rail under each
+       of its pads.
+     - grid-only IR analysis of the top floorplan at the estimated virus
+       current, before placement, then the sign-off IR check at each level
+   * - DR-8
+     - moderate
+     - The tag is ``v[31:6]``, so after 2^32 vertices (about 6 s of traffic) a
+       slot that was left untouched that long hits on a vertex that was never
+       sent.
+     - The mirrors are flushed when bit 31 of the vertex counter changes (see
+       DR-14). The PRESET configuration sets the counter and flushes.
+     - ``+test=edges`` (a counter preset near the wrap)
+   * - DR-9
+     - moderate
+     - A test access port reset during March C- left tag words with random
+       valid bits while traffic went on, and a finished BIST left zeros in the
+       vertex buffer that a triangle could still name.
+     - ``geo_ready`` falls when a BIST run starts. After the run ends or is
+       stopped, the partition stays not ready until the next ``rst_n``, which
+       also flushes the mirrors.
+     - ``+test=bist`` (a run stopped in mid-run, then ``rst_n`` and traffic)
+   * - DR-10
+     - moderate
+     - A queue entry is freed only after the enqueue and grant loop of L
+       cycles, so a queue passes at most ``QUEUE_DEPTH`` / L flits a cycle. A
+       small depth misses the rate of one triangle every three cycles.
+     - The specification counts L = 6 and requires ``QUEUE_DEPTH`` >= L,
+       which cuts the accepted range of 2 to 7 down to 6 to 7.
+     - ``+test=throughput`` at ``QUEUE_DEPTH`` = 6
+   * - DR-11
+     - moderate
+     - The power virus cannot run a partition at seven cycles a triangle,
+       because every output takes one flit a cycle from six sources.
+     - The virus rate is stated as one triangle per 42 cycles per partition,
+       which saturates every output and the spine while the macros draw their
+       stated power.
+     - ``+test=virus`` and its power window
+   * - DR-12
+     - moderate
+     - Order tags are 16 bits wide and wrap after 65,536 triangles. Read as
+       plain integers, they stop increasing on legal traffic.
+     - Tags are compared modulo 2^16. A tag is later than another when it
+       leads it by 1 to 2^15 - 1.
+     - ``+test=edges`` (order tags starting just below the wrap)
+   * - DR-13
+     - serious
+     - A reset of one die alone leaves the mirrors of the other dies naming
+       vertices that its owners have lost. A reset that falls between the two
+       flits of a fill leaves the owner out of step.
+     - A board rule asserts ``rst_n`` on all four dies together, for at
+       least the time that the links need to drain. The interface description
+       (section Resets) and the integration notes state it.
+     - the board rule in the integration notes only, since a one-die
+       testbench cannot show the case
+   * - DR-14
+     - moderate
+     - A triangle looked up just after a counter wrap may still name a vertex
+       from just before it, so its tag is cached again after the wrap flush.
+       That tag survives until the same number comes round and then hits on a
+       vertex that was never sent. A preset opens the same hole.
+     - The mirrors are flushed at every change of bit 31 of the vertex
+       counter. A tag is cached within 128 vertices of its vertex, so it is
+       gone before the number recurs. A triangle after a preset may name only
+       vertices received after the preset.
+     - ``+test=edges`` (a counter preset near the wrap and across bit 31)
+   * - DR-15
+     - serious
+     - After a kind parity error the beat's kind cannot be trusted. Whether
+       the beat is dropped or taken as the kind it shows, every later vertex
+       can be numbered wrongly while the flits leave with good parity.
+     - A kind parity error, a reserved kind, a sequence error, a
+       configuration parity error or a counter error poisons every later flit
+       until ``rst_n``.
+     - ``+test=parity`` (kind and configuration errors, each followed by a
+       core reset)
+   * - DR-16
+     - serious
+     - After a poisoned fill, the owner's slot may hold a bad vertex while the
+       mirror marks it valid. Later triangles hit that slot and leave with
+       good parity.
+     - A poisoned fill marks the mirror suspect. Every triangle flit is
+       poisoned while it is suspect, and the automatic flush that it requests
+       clears it.
+     - ``+test=parity`` (vertex quarter errors, with the stream paused until
+       the flush is done)
+   * - DR-17
+     - moderate
+     - With the folded bit taken from the byte parity bits, two failed bytes
+       in one quarter cancel and the quarter leaves with good parity.
+     - The folded bit is the parity of the quarter's 64 data bits, inverted
+       when any of its bytes failed the ingress check.
+     - ``+test=parity`` (two bad bytes in one quarter)
+
+Found sound
+-----------
+
+The reviewers also worked the following through and found no fault: the
+uncontended rate of one triangle every three cycles, at most one read per
+macro port a cycle, the one-cycle lookup bypass, the tag lookup at about
+690 ps with the write mask taken from the owner mask, the equal register
+depth of every spine path, the commit order on the links, the pin count of
+each edge, and the room for hold buffers at the macro pin edges.
+
+A later change to the architecture is reviewed in the same way, and its cases
+are added to the table.
