@@ -148,7 +148,7 @@ Top ports (``merida_pxb``)
      - west
      - OR of every sticky error bit
 
-Parameters: ``QUEUE_DEPTH`` (6), ``CREDITS`` (16), ``IDCODE``
+Parameters: ``CREDITS`` (16) and ``IDCODE``
 (``32'h1A75_0001``, whose manufacturer field [11:1] is set at chip
 integration).
 

@@ -1,5 +1,4 @@
 module merida_pxb #(
-  parameter int          QUEUE_DEPTH = 6,
   parameter int          CREDITS     = 16,
   parameter logic [31:0] IDCODE      = 32'h1A75_0001
 ) (
@@ -169,7 +168,7 @@ module merida_pxb #(
     .west_rst_n      (west_rst_n));
 
   // partitions
-  pxb_source #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_source0 (
+  pxb_source u_source0 (
     .clk        (clk),
     .rst_n      (partition_rst_n[0]),
     .die_id     (die_id),
@@ -195,7 +194,7 @@ module merida_pxb #(
     .scan_in    (scan_chain[0]),
     .scan_out   (scan_chain[1]));
 
-  pxb_source #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_source1 (
+  pxb_source u_source1 (
     .clk        (clk),
     .rst_n      (partition_rst_n[1]),
     .die_id     (die_id),
@@ -221,7 +220,7 @@ module merida_pxb #(
     .scan_in    (scan_chain[1]),
     .scan_out   (scan_chain[2]));
 
-  pxb_source #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_source2 (
+  pxb_source u_source2 (
     .clk        (clk),
     .rst_n      (partition_rst_n[2]),
     .die_id     (die_id),
@@ -247,7 +246,7 @@ module merida_pxb #(
     .scan_in    (scan_chain[2]),
     .scan_out   (scan_chain[3]));
 
-  pxb_source #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_source3 (
+  pxb_source u_source3 (
     .clk        (clk),
     .rst_n      (partition_rst_n[3]),
     .die_id     (die_id),
@@ -273,7 +272,7 @@ module merida_pxb #(
     .scan_in    (scan_chain[3]),
     .scan_out   (scan_chain[4]));
 
-  pxb_source #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_source4 (
+  pxb_source u_source4 (
     .clk        (clk),
     .rst_n      (partition_rst_n[4]),
     .die_id     (die_id),
@@ -299,7 +298,7 @@ module merida_pxb #(
     .scan_in    (scan_chain[4]),
     .scan_out   (scan_chain[5]));
 
-  pxb_source #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_source5 (
+  pxb_source u_source5 (
     .clk        (clk),
     .rst_n      (partition_rst_n[5]),
     .die_id     (die_id),
