@@ -1,0 +1,8 @@
+# The memory collars are selected inside the partitions, whose views carry that setting.
+# At this level BIST runs at speed with scan off.
+set clk_period 740.7
+set geometry_budget 330
+set rasterizer_budget 300
+set link_budget 370
+set scan_level 0
+source [file join [file dirname [info script]] merida_pxb.sdc]

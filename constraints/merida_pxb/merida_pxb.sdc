@@ -1,0 +1,80 @@
+# Shared by the three modes. The mode file sets clk_period, the port budgets in ps and
+# the levels held on scan_en and test_mode, then sources this file.
+source /opt/signoff/sdc.tcl
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name tck -period 40000 [get_ports tck]
+set_clock_uncertainty -setup 25 [get_clocks {clk tck}]
+set_clock_uncertainty -hold 8 [get_clocks {clk tck}]
+
+# mode selection
+# scan_en and test_mode are static within a mode, and each mode times only its own setting.
+set_case_analysis $scan_level [get_ports scan_en]
+set_case_analysis $scan_level [get_ports test_mode]
+
+# board side
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets
+set clk_inputs {scan_en test_mode scan_in* die_id*}
+set clk_outputs {scan_out* err}
+
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 0 [get_ports {geo*_valid geo*_data* geo*_par* geo*_kind* geo*_kpar}]
+set_input_delay {*}$outside -max $geometry_budget [get_ports {geo*_valid geo*_data* geo*_par* geo*_kind* geo*_kpar}]
+set_output_delay {*}$outside -min 0 [get_ports geo*_ready]
+set_output_delay {*}$outside -max $geometry_budget [get_ports geo*_ready]
+set_input_delay {*}$outside -min 0 [get_ports ras*_credit]
+set_input_delay {*}$outside -max $rasterizer_budget [get_ports ras*_credit]
+set_output_delay {*}$outside -min 0 [get_ports {ras*_valid ras*_flit* ras*_par* ras*_src* ras*_spar ras*_perr}]
+set_output_delay {*}$outside -max $rasterizer_budget [get_ports {ras*_valid ras*_flit* ras*_par* ras*_src* ras*_spar ras*_perr}]
+set_input_delay {*}$outside -min 0 [get_ports lnk*_credit]
+set_input_delay {*}$outside -max $link_budget [get_ports lnk*_credit]
+set_output_delay {*}$outside -min 0 [get_ports {lnk*_valid lnk*_flit* lnk*_par* lnk*_src* lnk*_owner* lnk*_spar lnk*_perr}]
+set_output_delay {*}$outside -max $link_budget [get_ports {lnk*_valid lnk*_flit* lnk*_par* lnk*_src* lnk*_owner* lnk*_spar lnk*_perr}]
+set_input_delay {*}$outside -min 0 [get_ports $clk_inputs]
+set_input_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports $clk_inputs]
+set_output_delay {*}$outside -min 0 [get_ports $clk_outputs]
+set_output_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports $clk_outputs]
+
+set tap_side [at_mean_arrival tck]
+set_input_delay {*}$tap_side -min 0 [get_ports {tms tdi}]
+set_input_delay {*}$tap_side -max 10000 [get_ports {tms tdi}]
+set_output_delay {*}$tap_side -min 0 [get_ports tdo]
+set_output_delay {*}$tap_side -max 10000 [get_ports tdo]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The register files have a typical view only, so they get twice the margin. They stand
+# inside the partitions, and only a flat read of the top finds them here.
+set typical_only [get_lib_cells -quiet {*/fakeregfile_*}]
+if {[llength $typical_only]} {
+  set_timing_derate -early -cell_delay 0.90 $typical_only
+  set_timing_derate -late -cell_delay 1.10 $typical_only
+}
+
+# clk and tck crossings
+# rst_n and trst_n are asynchronous pins. Each is bounded to the first stage of its own
+# synchronizer and has no hold check.
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {*u_reset_tree.u_sync.stage1_q*/D}]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {*u_reset_tree.u_sync.stage1_q*/D}]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports trst_n] -to [get_pins {*u_tap.u_trst_sync.stage1_q*/D}]
+set_false_path -hold -from [get_ports trst_n] -to [get_pins {*u_tap.u_trst_sync.stage1_q*/D}]
+
+# The BIST run level enters clk through its synchronizer. The bound keeps the wire short
+# enough that both stages settle within a clk cycle, and hold does not apply across clocks.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks tck] -to [get_pins {*u_bist_control.u_run_sync.stage1_q*/D}]
+set_false_path -hold -from [get_clocks tck] -to [get_pins {*u_bist_control.u_run_sync.stage1_q*/D}]
+
+# Done and error bits enter tck through their synchronizers, bounded as above.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*u_bist_control.u_done_sync.stage1_q*/D *u_error_status.u_status_sync.stage1_q*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {*u_bist_control.u_done_sync.stage1_q*/D *u_error_status.u_status_sync.stage1_q*/D}]
+
+# The fail bits are read in tck only behind the synchronized done bit of the same
+# partition, by which time they are stable. They get the same bound.
+set_max_delay 740.7 -ignore_clock_latency -from [get_cells {*u_bist_control.fail_centre*}] -to [get_clocks tck]
+set_false_path -hold -from [get_cells {*u_bist_control.fail_centre*}] -to [get_clocks tck]

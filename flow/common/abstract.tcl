@@ -1,0 +1,16 @@
+# One corner a session: with several corners loaded, every view would take the slow corner's
+# clock-to-output and hide hold misses at the top.
+source $::env(LEVEL_SETTINGS)
+set design $::env(DESIGN)
+set stage_dir $::env(STAGE_DIR)
+set corner $::env(VIEW_CORNER)
+file mkdir $stage_dir
+
+read_db $::env(START_DB)
+foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS) $extra_libs] { read_liberty $lib }
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef }

@@ -1,0 +1,46 @@
+source flow/common/open.tcl
+source flow/merida_pxb/bumps.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+proc snap {value grid} { expr {round(ceil($value / $grid - 1e-6)) * $grid} }
+
+# die: three partitions a row with channels and edge margins, two rows about the spine,
+# and a strip along the north and south edges for the geometry port buffers
+set partition [[ord::get_db] findMaster pxb_source]
+set partition_width [expr {[$partition getWidth] / double($units)}]
+set partition_height [expr {[$partition getHeight] / double($units)}]
+set die_width [snap [expr {3 * $partition_width + 4 * $partition_channel}] 0.432]
+set die_height [snap [expr {2 * $partition_height + $spine_height + 2 * $edge_strip}] 0.27]
+set core_margin 1.08
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+align_tracks
+
+# partitions: u_source0..2 on the north row, west to east, and u_source3..5 mirrored about
+# the x axis on the south row, so that each faces its die edge with its geometry port
+set north_y [expr {floor(($die_height - $edge_strip - $partition_height) / 0.27) * 0.27}]
+set south_y [snap $edge_strip 0.27]
+for {set column 0} {$column < 3} {incr column} {
+  set x [expr {floor(($partition_channel + $column * ($partition_width + $partition_channel)) / 0.432) * 0.432}]
+  place_macro -macro_name u_source$column -location [list $x $north_y] -orientation R0
+  place_macro -macro_name u_source[expr {$column + 3}] -location [list $x $south_y] -orientation MX
+}
+set spine_low [expr {[[[$block findInst u_source3] getBBox] yMax] / double($units)}]
+set spine_high [expr {[[[$block findInst u_source0] getBBox] yMin] / double($units)}]
+puts [format "floorplan: die %.3f x %.3f um, spine %.2f um from y %.2f to %.2f" \
+  $die_width $die_height [expr {$spine_high - $spine_low}] $spine_low $spine_high]
+
+source flow/merida_pxb/pins.tcl
+
+# The rows beside the partitions, in the channels and edge margins, are cut away, since rows
+# that short get no taps. The top's cells sit in the spine and the two edge strips. The rows
+# that touch a partition are cut as well, because the partition's obstructions leave their
+# rails without vias up to M7.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x [expr {$partition_channel + 0.2}] -halo_width_y $partition_row_halo
+
+source flow/merida_pxb/power.tcl
+save_stage floorplan
+write_bump_sources $stage_dir/merida_pxb.bumps.toml $stage_dir/$design.odb

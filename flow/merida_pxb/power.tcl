@@ -1,0 +1,38 @@
+# top supply grid: rails on M1 and M2 in the top's rows, straps on M7, M8 and M9 over the whole
+# die, joined to the partitions' M6 supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0 -snap_to_grid
+
+# M9 straps stand in pairs under each bump column, so that every pad covers straps of both
+# rails, and optionally in pairs midway between the columns.
+set core [[ord::get_db_block] getCoreArea]
+set core_left [expr {[$core xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set pair_pitch [expr {2 * ($m9_width + $m9_spacing)}]
+foreach column [bump_columns $die_width] {
+  foreach {centre pairs} [list $column $m9_pairs_per_pad [expr {$column + $bump_pitch / 2.0}] $m9_pairs_between] {
+    if {$pairs == 0} continue
+    set left [expr {$centre - ($pairs * $pair_pitch - $m9_spacing) / 2.0}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $pair_pitch \
+      -offset [expr {$left + $m9_width / 2.0 - $core_left}] -number_of_straps $pairs -starts_with POWER
+  }
+}
+
+# The V8 arrays, and the V6 arrays down to the partitions, are spread to the cut pitches that
+# the kit's rules want, since the default packs them closer.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+define_pdn_grid -name partitions -macro -cells pxb_source
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen

@@ -1,0 +1,57 @@
+# merida_pxb layout settings, by stage; lengths in um
+
+# libraries beyond the kit's cells and register files
+set extra_lefs [list $::env(PARTITION_LEF)]
+set extra_libs [list $::env(PARTITION_LIB)]
+
+# floorplan
+# The die follows from the partition's outline.
+set site asap7sc7p5t
+set partition_channel 8.0
+set edge_strip 8.0
+set spine_height 60.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set partition_row_halo 0.54
+set signal_layers M2-M7
+set pin_layer_vertical M5
+set pin_layers_horizontal {M4 M6}
+set pin_depth 0.4
+
+# supply grid and bumps
+set bump_pitch 50.0
+set bump_pad 20.0
+set m9_width 1.6
+set m9_spacing 1.04
+set m9_pairs_per_pad 3
+set m9_pairs_between 0
+set m8_width 1.6
+set m8_spacing 1.04
+set m8_pitch 5.28
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 10.8
+
+# timing: steps aim at the tables of sign-off once the partition's views carry timing
+set signoff_aim 0
+
+# placement; the spine's column and edge registers stand this far in from the spine edge
+# or the die edge
+set place_density 0.55
+set cell_padding 1
+set setup_margin 0
+set stage_offset 2.0
+set centre_half_width 50.0
+set centre_band_pitch 7.0
+
+# global route
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.3}
+
+# drop estimate before placement: virus power in W per mm2 over the die, the macro power of
+# the specification in W, and the planned cell counts
+set virus_density 1.3
+set vertex_macro_power 1.5e-3
+set tag_macro_power 1.2e-3
+set partition_cells 48000
+set top_cells 30000
+set supply_volts 0.63

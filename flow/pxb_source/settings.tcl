@@ -1,0 +1,38 @@
+# pxb_source layout settings, by stage; lengths in um
+
+# libraries beyond the kit's cells and register files
+set extra_lefs {}
+set extra_libs {}
+
+# floorplan
+# Core of 2748 sites by 308 rows (148.39 x 83.16 um): the synthesized cells and the register files
+# (8137 um2 at a queue depth of 7) at 66%, in the 159:89 shape of the top's plan.
+set core_rows 308
+set core_sites 2748
+set core_margin 0.54
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.08
+set pin_edge_room 5.0
+set tag_channel 15.0
+set side_room 28.08
+set signal_layers M2-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set supply_pin_layer M6
+set spine_pin_span 80.0
+
+# scan
+set scan_chains 16
+set scan_excluded {*.stage1_q* *.stage2_q*}
+set scan_enable scan_en
+
+# placement
+set place_density 0.72
+# Cells, taps and macros over the core once placed and repaired: the 66% of synthesis grows by
+# about 9 points with the scan twins and taps, and by 4 with the repair buffers.
+set utilization_limits {0.72 0.82}
+set setup_margin 0

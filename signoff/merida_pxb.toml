@@ -1,0 +1,40 @@
+include = ["signoff/merida_pxb.limits.toml", "signoff/merida_pxb.bumps.toml"]
+design = "designs/merida_pxb.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/merida_pxb/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merida_pxb/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/merida_pxb/bist.sdc"]
+
+# the hardened partition, placed six times, and the register files inside it
+[[macro]]
+name = "pxb_source"
+lef = "build/pxb_source/abstract/pxb_source.lef"
+gds = "build/pxb_source/final/pxb_source.gds"
+lib = { slow = "build/pxb_source/abstract/pxb_source_slow.lib", typical = "build/pxb_source/abstract/pxb_source_typical.lib", fast = "build/pxb_source/abstract/pxb_source_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own registers join the scan chains after synthesis, between the last partition and scan_out"
+
+[files]
+synth = "build/merida_pxb/synth/merida_pxb.v"
+def = "build/merida_pxb/final/merida_pxb.def"
+gds = "build/merida_pxb/final/merida_pxb.gds"
