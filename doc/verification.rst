@@ -1,0 +1,254 @@
+Merida-PXB own checks
+=====================
+
+The sign-off command judges function, logic, timing and layout against the
+locked limits. A few properties of this design fall outside it: the scan
+chains as they are stitched in the layout, the state of the outputs after a
+reset from an unknown start, timing read flat across both levels, the share of
+super-low threshold cells, and a record of the drop hot spots. The checks
+below cover them, together with the equivalence proofs that run in continuous
+integration. Each is a make target, and each fails when it cannot run, so a
+missing input, a tool error, an unreadable line or a time-out never counts as
+a pass.
+
+The layout checks read the final DEF of each level (``final/`` under the
+level's build folder) once the flow writes it, and the placed DEF until then.
+Their netlists are written from that DEF by OpenROAD, without tap, filler and
+decap cells, so they always match the layout that is checked.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - target
+     - measures
+     - limit
+     - input
+   * - ``check-scan``
+     - every chain shifts a pattern intact, and the chains hold every scan
+       flop
+     - all 16 chains at both levels
+     - netlists of both levels
+   * - ``check-xprop``
+     - control outputs after ``rst_n`` and ``trst_n`` from an unknown state
+     - no unknown value
+     - top RTL
+   * - ``check-flat-timing``
+     - setup and hold slack and clock skew, flat, in every mode at the slow
+       and fast corners
+     - slack at least 0, skew at most 120 ps
+     - netlists and extracted parasitics of both levels
+   * - ``check-vt``
+     - share of SLVT cells in each level and in the die
+     - at most 35%
+     - netlists of both levels
+   * - ``check-ir``
+     - drop map and hot spots of each rail
+     - none (a record)
+     - the sign-off's drop files of both levels
+   * - ``prove-source``, ``prove-top``
+     - the synthesized netlist is equal to the RTL
+     - a proof
+     - synthesized netlists and RTL
+
+Scan shift
+----------
+
+``make check-scan`` (or ``check-scan-source`` and ``check-scan-top``)
+simulates each level's netlist with the kit's cell models and the register
+files' own models from ``models/``. ``scan_en`` and ``test_mode`` are held
+at 1 and ``clk`` runs at the 10 ns shift period. Every other functional input
+but ``rst_n`` is left open, so a chain that passes does not depend on them.
+
+Each chain gets its own random pattern, long enough to pass twice the mean
+chain length. The testbench finds, for each chain, the delay at which
+``scan_out`` repeats ``scan_in``, inverted once for every flop since the
+kit's scan flop has only an inverted output. The chain passes when the whole
+pattern after that delay matches. The sum of the delays must equal the
+number of scan flops in the netlist, which for the top is its own flops and
+six times the partition's.
+
+Four-state reset
+----------------
+
+``make check-xprop`` simulates the top RTL in four states, with every
+register unknown at the start. ``rst_n`` is asserted for 4 ``clk`` cycles and
+``trst_n`` for 3 ``tck`` cycles, their minimum lengths, off the clock edges.
+``scan_en`` and ``test_mode`` are 0 and every other input is idle. From the
+end of the internal reset (three cycles after ``rst_n`` rises) the following
+outputs are sampled in the middle of each of 300 ``clk`` cycles: every
+``*_ready``, ``*_valid`` and ``*_perr``, ``err`` and ``scan_out``. ``tdo`` is
+sampled at 8 rising edges of ``tck`` after ``trst_n`` rises. One unknown bit
+fails the check. ``XPROP_RTL`` replaces the RTL file list.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` links the top's netlist with six copies of the
+partition's, keeping the hierarchy, reads the top's parasitics and the
+partition's once for each instance (``read_spef -path``), and times one mode
+a session with the constraint files of the top (``constraints/merida_pxb/``)
+at the slow and fast corners. The clocks are propagated, and the constraints
+are read as on a built tree, so the port budgets are set against the mean
+clock arrival at the registers. Inside each partition the memory collar
+select is held as the partition's own mode files hold it. The commands are
+OpenROAD's, run by the place-and-route tool in about half a minute a mode.
+
+For each mode it writes the worst setup and hold slack of each corner and the
+worst setup and hold skew over all registers of both levels to
+``build/checks/flat_timing/MODE.txt``, with the worst paths and the skew
+report beside it. The skew is that of ``report_clock_skew``, so it includes
+the clock uncertainty and the reconvergence credit. The enable checks of the
+clock gates are taken out of the skew, because a gate stands ahead of its
+registers in the tree, and they still count in the slack. The check fails on
+a negative slack or a skew beyond 120 ps.
+
+The parasitics are taken from ``final/pxb_source.spef`` and
+``final/merida_pxb.spef`` (``FLAT_SOURCE_SPEF``, ``FLAT_TOP_SPEF``). A
+parasitics file that names pins or nodes which the netlist lacks fails the
+check, which also catches a layout rewritten during the run. Set both empty
+to read the netlists without parasitics and with ideal clocks while the
+layouts are not routed. Such a run reports its figures and then fails.
+
+SLVT share
+----------
+
+``make check-vt`` counts the kit's cells by threshold voltage in each level's
+netlist, and in the die as the top plus six partitions. Tap, filler and decap
+cells are not counted. It fails when any of the three shares of SLVT cells is
+above 35%.
+
+Drop maps
+---------
+
+``make check-ir`` reads the voltage and current files that the sign-off's
+drop check leaves in ``build/signoff/LEVEL/ir/`` and writes, for each level,
+a map of each rail (``build/checks/ir/LEVEL_NET_drop.png``) and a table of
+the ten worst places at least 10 um apart with their drop
+(``LEVEL_hot_spots.rst``), with the largest segment current of each layer.
+The map shows the worst drop in each 2 um square, from blue (none) to red
+(the rail's worst), and grey where no cell pin lies. The supply is the
+nearest corner voltage (0.63, 0.70 or 0.77 V) above every pin, and a drop
+beyond 5% of it is taken as a misread and fails. The check has no limit,
+since the sign-off judges the drop. It serves the record of hot spots before
+and after a grid is reinforced. ``IR_SIGNOFF`` points it at another run's
+folder.
+
+Equivalence
+-----------
+
+``make prove-source`` and ``make prove-top`` prove the last synthesized
+netlist of each level equal to the RTL with the team's equivalence checker.
+Synthesis leaves its stages beside the netlist, and the reference is written
+from the RTL by the synthesis tool. At the top the partition is a black box,
+compared at its pins. The job files and the preparation script are in
+``tools/equivalence/``. Only a proof passes, so a run that ends without an
+answer, or on its time budget of 30 minutes, fails. A netlist that is older
+than the RTL it is checked against fails too. ``PROVE_SOURCE_PARAMETERS``
+gives the partition's parameters when synthesis sets any.
+
+Runs on bad inputs
+------------------
+
+Each check was run once on an input that it must reject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - outcome
+   * - ``check-scan-source``
+     - copy of the placed partition's netlist with ``SI`` of
+       ``u_queues.g_queue[3].u_queue.g_entry[2].stored[114]`` tied to 0
+     - fails: chain 14 never shows the pattern within 1541 cycles, the other
+       15 hold 762 or 763 flops
+   * - ``check-xprop``
+     - copy of the RTL with the reset of ``port_valid`` taken out of
+       ``pxb_output_stage``
+     - fails: ``ras0_valid`` to ``lnk2_valid`` unknown at 5180 ps and
+       5920 ps
+   * - ``check-flat-timing``
+     - placed netlists without parasitics
+     - fails: no parasitics, and fast-corner hold of -29.7 ps into the tag
+       register files' ``wmask_in`` with ideal clocks
+   * - ``check-vt``
+     - copy of the partition's netlist with every second cell made SLVT
+     - fails: 50.00% in the partition and 45.12% in the die
+   * - ``check-ir``
+     - no sign-off drop files, then a voltage file lowered by 50 mV
+     - fails: no ``NET.voltage.csv``, then drops of 50.2 to 53.7 mV do not
+       fit a supply of 0.63 V
+   * - ``prove-source``
+     - reference written with ``QUEUE_DEPTH`` 7 against a netlist of depth 6
+     - fails: not equivalent (exit 1), after 92 s
+   * - ``prove-top``
+     - copy of the top RTL with the error outputs of ``u_source1`` and
+       ``u_source2`` swapped
+     - fails: not equivalent (exit 1), after 39 s
+
+Results
+-------
+
+The last run read the final layouts of both levels, with the parasitics that
+their flows extract. No sign-off drop files existed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - data
+     - result
+   * - ``check-scan-source``
+     - final partition
+     - pass, 12,379 flops in 16 chains of 773 or 774
+   * - ``check-scan-top``
+     - final top and partition
+     - pass, 78,280 flops in 16 chains of 4,888 to 4,895
+   * - ``check-xprop``
+     - RTL
+     - pass
+   * - ``check-flat-timing``
+     - final top and partition
+     - fails, see below
+   * - ``check-vt``
+     - final top and partition
+     - pass, no SLVT cells
+   * - ``check-ir``
+     - none
+     - fails, no sign-off drop files
+   * - ``prove-source``
+     - synthesized partition
+     - pass, in 11 s
+   * - ``prove-top``
+     - synthesized top
+     - pass, in 3 s
+
+The flat timing gave the figures below. Hold and skew are the same in every
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - where
+   * - setup slack, ``func`` and ``bist``, slow
+     - -1227 ps
+     - scan link from ``u_source2`` into ``SI`` of flops in ``u_source3``,
+       timed at the functional clock
+   * - setup slack, ``shift``, slow
+     - 386 ps
+     -
+   * - hold slack, slow and fast
+     - 1.0 ps and -14.5 ps
+     - ``geo0_valid`` into ``u_source0/u_ingress.spare[118]`` at the fast
+       corner
+   * - setup skew
+     - 106.0 ps
+     - ``u_column_stage4.grant_out[1]`` to ``u_source4/u_queues.grant_q[1]``
+   * - hold skew
+     - -96.1 ps
+     - ``u_source1/u_queues.flit[125]`` to ``u_column_stage1.flit_out[125]``
+
+The layouts were being rebuilt while these checks ran, so the figures hold for
+the layouts of one moment only.
