@@ -535,11 +535,18 @@ Sizes
      - range
      - reason
    * - ``QUEUE_DEPTH``
-     - 6
+     - 7
      - 6 to 7
-     - at least the loop L = 6; the plan's range of 2 to 7 is cut to 6 to 7
-       by the loop
+     - at least the loop L = 6, which cuts the planned range of 2 to 7 to 6
+       to 7; 7 comes nearest the planned partition size
    * - ``CREDITS``
      - 16
      - 12 and up
      - receiver depth, at least the 12-cycle credit round trip
+
+The first synthesis at the slow corner gave 32,281 cells for a partition at
+depth 6 and 34,288 at depth 7, against the 48,000 estimated. The logic that
+the function needs is smaller than the estimate, and no logic is added to
+reach a size, so the partition is planned at about 34,000 cells and its
+outline follows from that. The top's own logic came to about 12,900 cells
+against the 30,000 estimated, for the same reason.

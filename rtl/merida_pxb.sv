@@ -269,8 +269,8 @@ module merida_pxb #(
     .err        (source_err[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_chain[3]),
-    .scan_out   (scan_chain[4]));
+    .scan_in    (scan_chain[5]),
+    .scan_out   (scan_chain[6]));
 
   pxb_source u_source4 (
     .clk        (clk),
@@ -321,10 +321,12 @@ module merida_pxb #(
     .err        (source_err[5]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_chain[5]),
-    .scan_out   (scan_chain[6]));
+    .scan_in    (scan_chain[3]),
+    .scan_out   (scan_chain[4]));
 
   // the top's own segment is stitched after synthesis
+  // chains run 0, 1, 2 along the north row and back 5, 4, 3 along the south
+  // row, so that every hop between partitions is short
   assign scan_chain[0] = scan_in;
   assign scan_out      = scan_chain[SOURCES];
 
