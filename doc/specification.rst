@@ -194,7 +194,10 @@ Order and slots at the outputs
 On every output, two properties hold for the flits of each source:
 
 - The order tags of triangle flits increase. Tags are compared modulo 2^16: a
-  tag is later than another when it leads it by 1 to 2^15 - 1.
+  tag is later than another when it leads it by 1 to 2^15 - 1. A receiver
+  that gets no triangle of a source while that source sends 2^15 or more to
+  other owners cannot tell the order from the tags alone, so a checker
+  compares against the source's own sequence of triangles.
 - Each slot, or uncached record, named by a triangle flit holds the vertex
   that the source's triangle named, by the receiver's cache as the flits
   before it have left it.
@@ -329,7 +332,11 @@ vertices.
 
 A flush holds ``geo_ready`` low, waits until every earlier triangle has
 finished in the partition, and then writes every word of the four tag macros
-with zero, one word a cycle (64 cycles).
+with zero, one word a cycle (64 cycles). The first lookup after a flush reads
+its word no earlier than one cycle after the last flush write, because a read
+at the edge of a write returns the old word and the lookup bypass covers
+allocations only. The mirror model found this case (a triangle held behind a
+flush that looks up the last word cleared).
 
 A flush takes effect at a fixed point of the stream. A FLUSH or PRESET beat
 flushes between the beats before and after it. A change of bit 31 flushes
