@@ -7,9 +7,18 @@ MODEL_PASSES := $(MODEL_NAMES:%=$(MODEL_DIR)/%.pass)
 .PHONY: model
 model: $(MODEL_PASSES)
 
-$(MODEL_NAMES:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: protocol/%.m
+# the checker comes from the system's packages and is installed on first use
+RUMUR ?= rumur
+
+$(MODEL_DIR)/.checker:
 	@mkdir -p $(MODEL_DIR)
-	rumur --threads 1 --deadlock-detection stuck --pack-state off --output $@ $<
+	command -v $(RUMUR) >/dev/null || { apt-get update && apt-get install -y rumur; }
+	command -v $(RUMUR) >/dev/null
+	touch $@
+
+$(MODEL_NAMES:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: protocol/%.m $(MODEL_DIR)/.checker
+	@mkdir -p $(MODEL_DIR)
+	$(RUMUR) --threads 1 --deadlock-detection stuck --pack-state off --output $@ $<
 
 $(MODEL_NAMES:%=$(MODEL_DIR)/%.run): $(MODEL_DIR)/%.run: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -pthread -o $@ $<
