@@ -49,7 +49,11 @@ carries one even parity bit per data byte (``geoN_par[i]`` is the XOR of
      - never sent; treated as a sequence error
 
 The two beats of a vertex record are consecutive beats of the stream. A
-triangle or configuration beat between them is a sequence error.
+triangle or configuration beat between them is a sequence error, and the
+half-received vertex is abandoned. A beat whose kind fails its parity is
+still processed as the kind it carries, and a reserved kind is dropped. Both
+poison every later flit, so the receiver never takes a misaligned record as
+good.
 
 In the first beat of a record, bits [31:0] hold the screen x coordinate and
 bits [63:32] the y coordinate, both unsigned integers in pixels. The record is
@@ -307,6 +311,11 @@ The partition tracks the oldest vertex of each triangle in flight for this.
 Throughput
 ~~~~~~~~~~
 
+The triangles in flight, from the ingress to the packer's last read, sit in
+an 8-entry table that each stage reads by pointer, so the stages need no
+FIFOs of their own. When the table is full, triangle beats wait at the
+ingress.
+
 Every stage moves one beat, position read, lookup or flit a cycle. With one
 owner and one new vertex a triangle, a triangle needs three beats at the
 ingress (two vertex beats and the triangle), three position reads, three
@@ -483,12 +492,12 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is synchronized by a ``pxb_sync`` and then passes a registered tree,
-a register at the spine centre and one at each partition, before it reaches
-the partition's logic. The minimum length of ``rst_n`` is 4 ``clk`` cycles:
+a register at the spine centre and one for each partition, and the
+partition's input register, before it reaches the partition's logic. The minimum length of ``rst_n`` is 4 ``clk`` cycles:
 the synchronizer catches any low level that spans two rising edges, and every
 register clears in the one cycle that it sees its synchronous reset. The
-internal reset lasts as long as ``rst_n`` is low, plus the three cycles of the
-synchronizer and tree.
+internal reset lasts as long as ``rst_n`` is low, and reaches the partition's
+logic five cycles after it.
 
 A core reset alone clears every ``clk`` register, drops every ``ready`` and
 ``valid``, reloads the credit counters, ignores ``*_credit`` while it lasts,
