@@ -4,7 +4,7 @@ module xprop_tb;
 
   localparam real CLK_PERIOD = 740.7;
   localparam real TCK_PERIOD = 40000.0;
-  localparam int  RESET_TREE = 3;
+  localparam int  RESET_TREE = 6;
   localparam int  WATCH_CYCLES = 300;
 
   `define GEO(n) \
@@ -61,7 +61,7 @@ module xprop_tb;
   // Both resets start unknown and are asserted off the clock edges for their minimum lengths.
   initial begin
     #(CLK_PERIOD / 4) rst_n = 1'b0;
-    #(4 * CLK_PERIOD) rst_n = 1'b1;
+    #(8 * CLK_PERIOD) rst_n = 1'b1;
     repeat (RESET_TREE) @(posedge clk);
     repeat (WATCH_CYCLES) begin
       @(negedge clk);

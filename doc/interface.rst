@@ -351,11 +351,12 @@ independently.
      - effect when asserted alone
      - first cycle after it
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 8 ``clk`` cycles
      - Clears every ``clk`` register, drops every ``ready`` and ``valid``,
        reloads each credit counter with ``CREDITS`` and ignores ``*_credit``
-       pulses while it lasts. The internal reset lasts while ``rst_n`` is low and three
-       cycles more (synchronizer and reset tree). The mirrors are flushed
+       pulses while it lasts. The internal reset lasts while ``rst_n`` is
+       low and reaches the partitions five or six cycles after it
+       (synchronizer and reset tree). The mirrors are flushed
        when it ends. The test access port is not touched.
      - ``geo_ready`` stays low through the internal reset and the 64-cycle
        flush, and the first beat is accepted in the first cycle in which it

@@ -493,11 +493,16 @@ Core reset
 
 ``rst_n`` is synchronized by a ``pxb_sync`` and then passes a registered tree,
 a register at the spine centre and one for each partition, and the
-partition's input register, before it reaches the partition's logic. The minimum length of ``rst_n`` is 4 ``clk`` cycles:
-the synchronizer catches any low level that spans two rising edges, and every
-register clears in the one cycle that it sees its synchronous reset. The
-internal reset lasts as long as ``rst_n`` is low, and reaches the partition's
-logic five cycles after it.
+partition's input register, before it reaches the partition's logic. The
+internal reset lasts as long as ``rst_n`` is low and reaches the partition's
+logic five cycles after it, or six when the synchronizer resolves late.
+``geo_ready`` comes from a register, so it falls at most seven cycles after
+``rst_n`` falls. The minimum length of ``rst_n`` is therefore 8 ``clk``
+cycles: every geometry port is then not ready from the first cycle after
+``rst_n`` rises until the flush that follows the reset has finished, and an
+access in that cycle is not accepted. A beat accepted in the cycles between
+the fall of ``rst_n`` and the fall of ``geo_ready`` is discarded with
+everything else in flight, as the sources are on the same reset.
 
 A core reset alone clears every ``clk`` register, drops every ``ready`` and
 ``valid``, reloads the credit counters, ignores ``*_credit`` while it lasts,
