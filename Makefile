@@ -21,19 +21,48 @@ help:
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: lock bench-source bench-top early-source early-top ci signoff
+.PHONY: lock bench-source bench-top early-source early-top layout-gate-source layout-gate-top ci signoff signoff-source signoff-top
 
 lock:
 	$(SIGNOFF) lock
 
 bench-source:
-	$(SIGNOFF) run signoff/pxb_source.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/pxb_source
+	$(SIGNOFF) run signoff/pxb_source.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/pxb_source
 
 bench-top:
-	$(SIGNOFF) run signoff/merida_pxb.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/merida_pxb
+	$(SIGNOFF) run signoff/merida_pxb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/merida_pxb
 
 early-source: place-source
 	$(SIGNOFF) run signoff/pxb_source.toml --early $(BUILD)/pxb_source/place/pxb_source.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early/pxb_source
 
 early-top: place-top
 	$(SIGNOFF) run signoff/merida_pxb.toml --early $(BUILD)/merida_pxb/place/merida_pxb.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early/merida_pxb
+
+# the routed layouts held to the sign-off's constraint, macro, supply, routing
+# and slack checks; a miss that signoff/pending lists leaves the run open
+LAYOUT_GATE := macros,grid,routing,sdc,constrained,exceptions,slack
+
+layout-gate-source: abstract-source
+	$(SIGNOFF) run signoff/pxb_source.toml --only $(LAYOUT_GATE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-gate/pxb_source
+
+layout-gate-top: final-top
+	$(SIGNOFF) run signoff/merida_pxb.toml --only $(LAYOUT_GATE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-gate/merida_pxb
+
+# continuous integration: the README's test command
+ci: lock bench-source bench-top
+	$(MAKE) abstract-source
+	$(MAKE) final-top
+	$(MAKE) early-source early-top check-floorplan-source
+	$(MAKE) prove-source prove-top
+	$(MAKE) layout-gate-source
+	$(MAKE) layout-gate-top
+
+# every level from a clean checkout to GDS, the whole sign-off and the own checks
+signoff-source: abstract-source
+	$(SIGNOFF) run signoff/pxb_source.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: final-top signoff-source
+	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top
+	$(MAKE) check-scan check-xprop check-flat-timing check-vt check-ir
