@@ -298,8 +298,11 @@ receivers' buffers, which covers the round trip with 4 to spare.
 Ingress and hold-back
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ingress registers each beat behind a two-entry skid buffer, so
-``geo_ready`` comes from a register. A vertex record is written to the four
+Each geometry pin drives one flop of an arrival register and nothing else,
+which leaves the top the widest timing window at these ports. A three-entry
+skid buffer behind it holds the beats that are still in flight when
+``geo_ready`` falls, and ``geo_ready`` comes from a register that is high
+while at most two entries will be held with the beat in the arrival register. A vertex record is written to the four
 vertex macros at address ``n[6:0]``, quarters 0 and 1 with its first beat and
 quarters 2 and 3 with its second.
 

@@ -57,48 +57,72 @@ module pxb_ingress (
     logic [127:0] data;
   } beat_t;
 
-  // skid buffer
+  // arrival register and three-entry skid buffer
+  // Every input pin drives one flop of the arrival register and nothing else,
+  // so the geometry ports leave the top the widest window. The skid buffer
+  // then needs a third entry for the beat in flight behind the arrival.
   beat_t head;
   beat_t spare;
-  beat_t incoming;
+  beat_t reserve;
+  beat_t arrival;
+  logic  arrival_valid;
   logic  head_valid;
   logic  spare_valid;
-  logic  push;
+  logic  reserve_valid;
   logic  pop;
   logic  take;
   logic  head_valid_next;
   logic  spare_valid_next;
+  logic  reserve_valid_next;
+  logic  [2:0] held_next;
   logic  block;
 
-  assign incoming = '{kpar: geo_kpar, kind: geo_kind, par: geo_par, data: geo_data};
-  assign push = geo_valid && geo_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival       <= '0;
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival       <= '{kpar: geo_kpar, kind: geo_kind, par: geo_par, data: geo_data};
+      arrival_valid <= geo_valid && geo_ready;
+    end
+  end
+
   assign take = pop || !head_valid;
 
   always_comb begin
     if (take) begin
-      head_valid_next  = spare_valid || push;
-      spare_valid_next = spare_valid && push;
+      head_valid_next    = spare_valid || arrival_valid;
+      spare_valid_next   = reserve_valid || (spare_valid && arrival_valid);
+      reserve_valid_next = reserve_valid && arrival_valid;
     end else begin
-      head_valid_next  = 1'b1;
-      spare_valid_next = spare_valid || push;
+      head_valid_next    = 1'b1;
+      spare_valid_next   = spare_valid || arrival_valid;
+      reserve_valid_next = reserve_valid || (spare_valid && arrival_valid);
     end
+    held_next = 3'(head_valid_next) + 3'(spare_valid_next) + 3'(reserve_valid_next);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head        <= '0;
-      spare       <= '0;
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-      geo_ready   <= 1'b0;
+      head          <= '0;
+      spare         <= '0;
+      reserve       <= '0;
+      head_valid    <= 1'b0;
+      spare_valid   <= 1'b0;
+      reserve_valid <= 1'b0;
+      geo_ready     <= 1'b0;
     end else begin
-      head_valid  <= head_valid_next;
-      spare_valid <= spare_valid_next;
-      geo_ready   <= !(head_valid_next && spare_valid_next) && !block;
+      head_valid    <= head_valid_next;
+      spare_valid   <= spare_valid_next;
+      reserve_valid <= reserve_valid_next;
+      // a beat may already sit in the arrival register when ready falls
+      geo_ready     <= (held_next + 3'(geo_ready) <= 3'd2) && !block;
       if (take)
-        head <= spare_valid ? spare : incoming;
-      if (push && (!take || spare_valid))
-        spare <= incoming;
+        head <= spare_valid ? spare : arrival;
+      if (take ? (reserve_valid || (spare_valid && arrival_valid)) : (!spare_valid && arrival_valid))
+        spare <= (take && reserve_valid) ? reserve : arrival;
+      if (take ? (reserve_valid && arrival_valid) : (spare_valid && !reserve_valid && arrival_valid))
+        reserve <= arrival;
     end
   end
 
@@ -262,7 +286,7 @@ module pxb_ingress (
 
   assign flush_request = bit31_changed
                       || (apply && ((opcode == OP_FLUSH) || (opcode == OP_PRESET)))
-                      || (mirror_suspect && !head_valid && !spare_valid && !geo_ready && !tag_clear);
+                      || (mirror_suspect && !head_valid && !spare_valid && !reserve_valid && !arrival_valid && !geo_ready && !tag_clear);
   assign flush_start   = flush_pending && table_empty && !tag_clear;
   assign suspect_clear = flush_start;
 
