@@ -12,8 +12,10 @@ THREADS      ?= 4
 
 # sourced by every layout stage after its constraints
 CONSTRAINTS_HOOK ?= tools/hooks/constraints.tcl
+# the tool's own commands that the stage scripts call as procs
+LAYOUT_HOOKS ?= tools/hooks/layout.tcl
 
-export PLATFORM_DIR SIGNOFF_DIR THREADS CONSTRAINTS_HOOK
+export PLATFORM_DIR SIGNOFF_DIR THREADS CONSTRAINTS_HOOK LAYOUT_HOOKS
 
 # $(call synthesize,LOG): runs tools/synth.tcl on the settings that the caller exports
 # (DESIGN, SYNTH_DIR, RTL_FILES, RTL_PARAMETERS, SYNTH_SDC, SYNTH_EFFORT, SLOW_LIBS, MACRO_LIBS,
