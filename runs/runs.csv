@@ -11,3 +11,15 @@ merida_pxb-first-place,merida_pxb,place,-715.7,,,,,,"fences for the spine stages
 merida_pxb-first-place,merida_pxb,grt,,,,3205,,,"held registers, column registers at the clock pin by mistake"
 merida_pxb-first-place,merida_pxb,grt,78.2,0,52.7,32,,87559,"estimated die 509.3 x 254.1, provisional partition view without arcs"
 merida_pxb-first-place,merida_pxb,grt,-54.2,-471.8,30.7,69,,78212,"die 480.8 x 244.6 from the partition's placed outline, view without arcs"
+merida_pxb-clock-tree,merida_pxb,cts,,,,,,,"provisional partition view (2.7 pF clock pin): top registers at 1720 to 1786 ps, 5106 hold buffers"
+merida_pxb-clock-tree,merida_pxb,cts,-258.2,,-13.9,,,,"views from the partition's first tree: skew over both levels 216 ps, 4198 hold buffers"
+merida_pxb-clock-tree,merida_pxb,groute,-170.8,-70701.9,4.1,159,,,"views from the partition's second tree: skew over both levels 61 ps early, 33 ps late"
+merida_pxb-route,merida_pxb,route,,,,1317,1289,,"link pins in half the west edge; detailed route stopped at iteration 4"
+merida_pxb-route,merida_pxb,route,,,,246,850,,"pins off their M4 and M6 tracks: RightWayOnGridOnly"
+merida_pxb-route,merida_pxb,final,-86.9,-7570,-2.5,164,0,,"sign-off reading, views from the partition's clock tree stage"
+merida_pxb-route,merida_pxb,final,-35.5,-8283,-17.4,147,0,,"sign-off reading, partition's routed views"
+merida_pxb-route,merida_pxb,final,-53.8,-6669,-4.7,120,0,79540,"sign-off reading, serpentine chains, credit registers at their pins; misses only at the geometry ports"
+pxb_source-route,pxb_source,route,,,,0,879,,"depth 6, kit abstract of the 128x64 register file: M4 end-to-end spacing at its pins"
+pxb_source-route,pxb_source,final,56.0,0,9.2,0,0,10208,"depth 6, run-time abstract, chains stitched by location: 11150 hold buffers, sign-off reading"
+pxb_source-route,pxb_source,final,54.7,0,10.7,0,0,10374,"depth 7, chains restitched along the clock tree: 5520 hold buffers; drop 1.11% at the tag register files"
+pxb_source-route,pxb_source,final,67.7,0,9.0,0,0,10293,"depth 7, M5 straps every 0.54 um over the register files, their clock buffers 5 um out: 4232 hold buffers; drop 0.50% at a clock buffer beside a vertex register file"

@@ -1,6 +1,11 @@
 include = ["signoff/merida_pxb.limits.toml", "signoff/merida_pxb.bumps.toml"]
 design = "designs/merida_pxb.json"
 
+# The partition's timing views; -D partition_views=build/merida_pxb/views takes the early ones that the
+# top's flow writes from the partition's clock tree stage.
+[vars]
+partition_views = "build/pxb_source/abstract"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/merida_pxb/func.sdc"]
@@ -18,7 +23,7 @@ sdc = ["constraints/merida_pxb/bist.sdc"]
 name = "pxb_source"
 lef = "build/pxb_source/abstract/pxb_source.lef"
 gds = "build/pxb_source/final/pxb_source.gds"
-lib = { slow = "build/pxb_source/abstract/pxb_source_slow.lib", typical = "build/pxb_source/abstract/pxb_source_typical.lib", fast = "build/pxb_source/abstract/pxb_source_fast.lib" }
+lib = { slow = "$partition_views/pxb_source_slow.lib", typical = "$partition_views/pxb_source_typical.lib", fast = "$partition_views/pxb_source_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -30,8 +30,11 @@ output_ns = [0.0, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# The layout is made with a run-time copy of the kit's abstract whose supply rails stop clear of the
+# pins' line ends. The kit's own abstract breaks the M4 end-to-end spacing at every connected pin.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/pxb_source/views/fakeregfile_128x64.lef"
 model = ["models/pxb_macro_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
 
 [[macro]]

@@ -35,6 +35,10 @@ set_output_delay {*}$outside -min 0 [get_ports {lnk*_valid lnk*_flit* lnk*_par* 
 set_output_delay {*}$outside -max $link_budget [get_ports {lnk*_valid lnk*_flit* lnk*_par* lnk*_src* lnk*_owner* lnk*_spar lnk*_perr}]
 set_input_delay {*}$outside -min 0 [get_ports $clk_inputs]
 set_input_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports $clk_inputs]
+# die_id is a strap that holds its value from power-up, so its paths to the six partitions
+# get two cycles and keep their hold check on the launching edge.
+set_multicycle_path -setup 2 -from [get_ports die_id*]
+set_multicycle_path -hold 1 -from [get_ports die_id*]
 set_output_delay {*}$outside -min 0 [get_ports $clk_outputs]
 set_output_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports $clk_outputs]
 

@@ -8,9 +8,13 @@ file mkdir $stage_dir
 
 read_db $::env(START_DB)
 foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS) $extra_libs] { read_liberty $lib }
+
+# built tree: the port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef }
+report_clock_latency > $stage_dir/${corner}_clock.rpt

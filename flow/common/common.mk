@@ -23,6 +23,12 @@ SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 # layout may resize the scan flops that the swap puts in
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# $(call stream,DEF,LEFS,CELL_GDS,ALLOW_EMPTY,GDS,LOG): a routed DEF to GDS in KLayout, with the cells' own
+# layouts; cells named by the ALLOW_EMPTY expression may have none
+KLAYOUT ?= klayout
+stream = $(KLAYOUT) -b -r flow/common/gds.py -rd layout_def=$(1) -rd lefs="$(abspath $(2))" -rd layouts="$(abspath $(3))" \
+  -rd allow_empty='$(4)' -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(5) > $(6) 2>&1
+
 # $(call run_stage,DIR,INPUTS,SETTINGS,OUTPUTS,COMMAND)
 # A stage runs again only when the digest of its input files and settings differs from the one that
 # its last good run left in DIR/inputs.sha256, or when one of its outputs is missing. File dates do not count.

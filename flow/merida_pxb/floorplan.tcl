@@ -42,5 +42,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x [expr {$partition_channel + 0.2}] -halo_width_y $partition_row_halo
 
 source flow/merida_pxb/power.tcl
+source flow/common/scan_swap.tcl
 save_stage floorplan
 write_bump_sources $stage_dir/merida_pxb.bumps.toml $stage_dir/$design.odb

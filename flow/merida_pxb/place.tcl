@@ -55,7 +55,10 @@ foreach inst [$block getInsts] {
     dict incr centre_count $source
     lappend centre_registers($source) $inst
     continue
-  } elseif {[regexp {^u_output_((ras|lnk)\d)\.port_(\w+)(\[\d+\])?} $name -> output kind field bit]} {
+  } elseif {[regexp {^u_output_((ras|lnk)\d)\.(port_(\w+)(\[\d+\])?|credit_return)} $name -> output kind \
+              register field bit]} {
+    # the credit register samples the credit pin, so it stands there too
+    if {$register eq "credit_return"} { set field credit }
     set port [$block findBTerm ${output}_$field$bit]
     if {$port eq "NULL"} continue
     set box [$port getBBox]
@@ -94,6 +97,7 @@ puts "spine registers held: [llength $held]"
 # horizontal layers at the middle of the spine.
 set_placement_padding -global -left $cell_padding -right $cell_padding
 global_placement -density $place_density
+source flow/merida_pxb/scan_stitch.tcl
 buffer_ports
 global_placement -density $place_density -timing_driven -incremental
 foreach inst $held { $inst setPlacementStatus PLACED }

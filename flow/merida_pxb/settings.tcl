@@ -17,6 +17,8 @@ set signal_layers M2-M7
 set pin_layer_vertical M5
 set pin_layers_horizontal {M4 M6}
 set pin_depth 0.4
+# the test and static pins stand this far above and below the clock pin
+set test_pin_span 3.0
 
 # supply grid and bumps
 set bump_pitch 50.0
@@ -32,6 +34,12 @@ set m7_width 0.544
 set m7_spacing 0.544
 set m7_pitch 10.8
 
+# scan: the top's own segment of each chain, after the last partition; the synchronizers and
+# the test access port stay out
+set scan_chains 16
+set scan_enable scan_en
+set scan_excluded {*u_tap.* *.stage1_q* *.stage2_q*}
+
 # timing: steps aim at the tables of sign-off once the partition's views carry timing
 set signoff_aim 0
 
@@ -44,8 +52,30 @@ set stage_offset 2.0
 set centre_half_width 50.0
 set centre_band_pitch 7.0
 
+# clock tree: a buffer chain from the west pin to the centre, then the builder's tree; the skew
+# limit is the ASAP7 port skew of sign-off less a reserve for routing
+set trunk_stages 2
+set trunk_buffer BUFx24_ASAP7_75t_R
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 25
+set cts_max_slew 60
+set clock_layers M4-M7
+set clock_estimate_layer M5
+set hold_margin 0
+set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # global route
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.3}
+
+# detailed route and fill
+set filler_cells {}
+foreach flavour {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # drop estimate before placement: virus power in W per mm2 over the die, the macro power of
 # the specification in W, and the planned cell counts

@@ -43,7 +43,7 @@ set places [list \
   [lindex $vertex 2] $east_x R0 \
   [lindex $vertex 3] [expr {$east_x + $width}] MY]
 foreach {name x orient} $places {
-  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $vertex_y}]] -orientation $orient -exact
+  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $vertex_y}]] -orientation $orient
 }
 
 # tag row: [0 MY] channel [1 R0][2 MY] channel [3 R0], centred
@@ -56,7 +56,7 @@ set places [list \
   [lindex $tag 2] [expr {$tag_x + 2 * $width + $tag_channel}] MY \
   [lindex $tag 3] [expr {$tag_x + 3 * $width + 2 * $tag_channel}] R0]
 foreach {name x orient} $places {
-  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $tag_y}]] -orientation $orient -exact
+  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $tag_y}]] -orientation $orient
 }
 
 # soft keep-outs at the pin edges: global placement leaves them to the later hold and repair buffers

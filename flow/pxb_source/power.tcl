@@ -16,9 +16,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the register files' M4 rails join the straps above them
+# The register files draw their current at the middle of their M4 rails, so the rails meet straps on
+# M5 every 0.54 um over them. At the core's pitch of 4.32 um their pins dropped 7.8 mV (1.1%).
 define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
   -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.27
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen

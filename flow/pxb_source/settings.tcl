@@ -36,3 +36,30 @@ set place_density 0.72
 # about 9 points with the scan twins and taps, and by 4 with the repair buffers.
 set utilization_limits {0.72 0.82}
 set setup_margin 0
+
+# clock tree
+# Clock wires are estimated on M5, whose resistance is about a third of the platform's clock value.
+set clock_wire_layer M5
+set clock_max_slew 60
+set clock_max_skew 40
+# low-Vt buffers shorten the insertion delay, and with it the derated spread that every port path pays
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set macro_clock_pins {wclk rclk}
+# The register files' own clock buffers stand this far out from the pins, past the first supply strap:
+# at the end of a row beside a macro they dropped 5.5 mV.
+set macro_clock_buffer_room 5.0
+set hold_margin 5
+set hold_buffer_percent 40
+
+# routing
+# Global routing keeps signals on M2 to M6, and the detailed router may reach M1 for pin access.
+set route_bottom_layer M1
+set route_top_layer M6
+# fillers of each threshold flavour in use, since their implants must match the neighbours
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# routed repair
+set eco_setup_margin 5
+set eco_hold_margin 5
