@@ -715,4 +715,7 @@ module merida_pxb #(
     .err           (err),
     .status        (err_status));
 
+  // die_id is a strap, so its paths to the partitions take two cycles
+  die_id_static: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $stable(die_id));
+
 endmodule
