@@ -27,10 +27,10 @@ lock:
 	$(SIGNOFF) lock
 
 bench-source:
-	$(SIGNOFF) run signoff/pxb_source.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/pxb_source
+	$(SIGNOFF) run signoff/pxb_source.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/pxb_source
 
 bench-top:
-	$(SIGNOFF) run signoff/merida_pxb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/merida_pxb
+	$(SIGNOFF) run signoff/merida_pxb.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/merida_pxb
 
 early-source: place-source
 	$(SIGNOFF) run signoff/pxb_source.toml --early $(BUILD)/pxb_source/place/pxb_source.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early/pxb_source
