@@ -51,3 +51,8 @@ reason = "the scan swap and the chain stitch run in the layout flow, after synth
 synth = "build/pxb_source/synth/pxb_source.v"
 def = "build/pxb_source/final/pxb_source.def"
 gds = "build/pxb_source/final/pxb_source.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the top's test pins; its clock gates take scan_en and no cell of the partition needs test_mode"
