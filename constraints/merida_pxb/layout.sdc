@@ -6,6 +6,7 @@ set rasterizer_budget 300
 set link_budget 370
 set scan_level 0
 source [file join [file dirname [info script]] merida_pxb.sdc]
+source [file join [file dirname [info script]] board.sdc]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Shift runs at 10 ns, so the scan paths and the test controls get 13 cycles of the fast clock

@@ -12,10 +12,6 @@ set_clock_uncertainty -hold 8 [get_clocks {clk tck}]
 set_case_analysis $scan_level [get_ports scan_en]
 set_case_analysis $scan_level [get_ports test_mode]
 
-# board side
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-
 # port budgets
 set clk_inputs {scan_en test_mode scan_in* die_id*}
 set clk_outputs {scan_out* err}
