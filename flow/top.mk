@@ -30,7 +30,7 @@ top_env = DESIGN=merida_pxb LEVEL_SETTINGS=flow/merida_pxb/settings.tcl LAYOUT_S
   FAST_LIBS="$(call cell_libs,$(TOP_VT),FF)"
 
 TOP_TARGETS := views-top synth-top floorplan-top place-top grt-top irgrid-top bumps-top picture-top cts-top \
-  groute-top route-top eco-top final-top picture-final-top
+  groute-top route-top eco-top ports-top final-top picture-final-top
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS): THREADS = $(TOP_THREADS)
 
@@ -161,29 +161,42 @@ eco-top: route-top
 	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	    $(call layout,flow/merida_pxb/eco.tcl,$(TOP_BUILD)/eco/eco.log))
 
+# delay cells at the geometry pins, chosen on the sign-off's timing engine
+ports-top: eco-top
+	$(call run_stage,$(TOP_BUILD)/ports,\
+	  $(TOP_BUILD)/eco/merida_pxb.odb $(TOP_SDC_FILES) $(TOP_LATE_FLOW) $(TOP_VIEWS) \
+	    flow/merida_pxb/ports.tcl flow/merida_pxb/port_slack.tcl,\
+	  VT=$(TOP_VT) DONT_USE=$(LAYOUT_DONT_USE),\
+	  $(TOP_BUILD)/ports/merida_pxb.odb $(TOP_BUILD)/ports/merida_pxb.def,\
+	  $(top_env) STAGE_DIR=$(TOP_BUILD)/ports START_DB=$(TOP_BUILD)/eco/merida_pxb.odb \
+	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	    $(call layout,flow/merida_pxb/ports.tcl,$(TOP_BUILD)/ports/ports.log))
+
 # final DEF, netlist and parasitics, timing by mode and corner, and the GDS with the partition's
 # own GDS where the partition's flow has written it; the register files have no layout of their own
 TOP_MODES := func shift bist
 TOP_GDS_LEFS = $(TECH_LEF) $(call cell_lefs,$(TOP_VT)) $(PARTITION_LEF)
 TOP_GDS_CELLS = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PARTITION_GDS)
 
-final-top: eco-top
+final-top: ports-top
 	$(call run_stage,$(TOP_BUILD)/final,\
-	  $(TOP_BUILD)/eco/merida_pxb.odb $(TOP_SDC_FILES) $(TOP_LATE_FLOW) $(TOP_VIEWS) \
+	  $(TOP_BUILD)/ports/merida_pxb.odb $(TOP_SDC_FILES) $(TOP_LATE_FLOW) $(TOP_VIEWS) \
 	    flow/merida_pxb/final.tcl flow/merida_pxb/timing.tcl flow/merida_pxb/gds.py \
 	    $(wildcard $(PARTITION_GDS)),\
 	  VT=$(TOP_VT) DONT_USE=$(LAYOUT_DONT_USE),\
 	  $(TOP_BUILD)/final/merida_pxb.def $(TOP_BUILD)/final/merida_pxb.v $(TOP_BUILD)/final/merida_pxb.spef \
 	    $(TOP_BUILD)/final/merida_pxb.gds,\
-	  $(top_env) STAGE_DIR=$(TOP_BUILD)/final START_DB=$(TOP_BUILD)/eco/merida_pxb.odb \
+	  $(top_env) STAGE_DIR=$(TOP_BUILD)/final START_DB=$(TOP_BUILD)/ports/merida_pxb.odb \
 	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	    $(call layout,flow/merida_pxb/final.tcl,$(TOP_BUILD)/final/final.log) && \
-	  for mode in $(TOP_MODES); do \
-	    $(top_env) STAGE_DIR=$(TOP_BUILD)/final START_DB=$(TOP_BUILD)/final/merida_pxb.odb MODE=$$mode \
-	      SPEF=$(TOP_BUILD)/final/merida_pxb.spef \
-	      $(call layout,flow/merida_pxb/timing.tcl,$(TOP_BUILD)/final/timing_$$mode.log) || exit 1; \
-	  done && \
-	  cat $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final/timing/$(mode).summary) && \
+	  $(foreach mode,$(TOP_MODES),\
+	    $(top_env) STAGE_DIR=$(TOP_BUILD)/final MODE=$(mode) CORNER=slow CORNER_LIBS="$(call cell_libs,$(TOP_VT),SS)" \
+	      CORNER_PARTITION_LIB=$(PARTITION_LIB) NETLIST=$(TOP_BUILD)/final/merida_pxb.v SPEF=$(TOP_BUILD)/final/merida_pxb.spef \
+	      $(STA) -no_init -exit flow/merida_pxb/timing.tcl > $(TOP_BUILD)/final/timing_$(mode)_slow.log 2>&1 && \
+	    $(top_env) STAGE_DIR=$(TOP_BUILD)/final MODE=$(mode) CORNER=fast CORNER_LIBS="$(call cell_libs,$(TOP_VT),FF)" \
+	      CORNER_PARTITION_LIB=$(PARTITION_FAST_LIB) NETLIST=$(TOP_BUILD)/final/merida_pxb.v SPEF=$(TOP_BUILD)/final/merida_pxb.spef \
+	      $(STA) -no_init -exit flow/merida_pxb/timing.tcl > $(TOP_BUILD)/final/timing_$(mode)_fast.log 2>&1 && ) \
+	  cat $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final/timing/$(mode).slow.summary $(TOP_BUILD)/final/timing/$(mode).fast.summary) && \
 	  KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TOP_GDS_LEFS)" GDS_CELLS="$(TOP_GDS_CELLS)" \
 	    GDS_DEF=$(TOP_BUILD)/final/merida_pxb.def GDS_OUT=$(TOP_BUILD)/final/merida_pxb.gds \
 	    GDS_ALLOW_EMPTY="fakeregfile $(if $(wildcard $(PARTITION_GDS)),,pxb_source)" \

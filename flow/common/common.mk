@@ -26,6 +26,9 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 # $(call stream,DEF,LEFS,CELL_GDS,ALLOW_EMPTY,GDS,LOG): a routed DEF to GDS in KLayout, with the cells' own
 # layouts; cells named by the ALLOW_EMPTY expression may have none
 KLAYOUT ?= klayout
+# the open timing engine, for the top's geometry pins
+STA ?= sta
+export STA
 stream = $(KLAYOUT) -b -r flow/common/gds.py -rd layout_def=$(1) -rd lefs="$(abspath $(2))" -rd layouts="$(abspath $(3))" \
   -rd allow_empty='$(4)' -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(5) > $(6) 2>&1
 

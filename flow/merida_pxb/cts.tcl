@@ -55,8 +55,10 @@ puts [format "skew over both levels before repair: %.1f ps" \
 
 # repair on the tree
 repair_design
+set_dont_touch_geometry_paths 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_touch_geometry_paths 0
 detailed_placement
 check_placement
 

@@ -14,8 +14,10 @@ remove_fillers
 global_route -start_incremental
 set before {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_touch_geometry_paths 1
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_touch_geometry_paths 0
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]

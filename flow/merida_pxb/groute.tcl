@@ -10,8 +10,10 @@ report_checks -path_delay max -scene slow -group_path_count 2000 -format end > $
 report_checks -path_delay min -scene fast -group_path_count 2000 -format end > $stage_dir/hold_first.rpt
 
 repair_design
+set_dont_touch_geometry_paths 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_touch_geometry_paths 0
 detailed_placement
 check_placement
 

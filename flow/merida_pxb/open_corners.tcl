@@ -36,3 +36,37 @@ proc read_constraints_on_tree {} {
   if {[info exists ::env(CONSTRAINTS_HOOK)]} { source $::env(CONSTRAINTS_HOOK) }
   set_propagated_clock [all_clocks]
 }
+
+# Paths from the geometry ports to the partitions' pins, which the repairs leave alone. The layout
+# tool's delay calculation puts up to 35 ps on the last wire into a timing view's pin where the
+# sign-off's timing puts 0.1 ps, so these paths are closed by ports.tcl on the sign-off's timing.
+proc geometry_paths {} {
+  set nets {}
+  set buffers {}
+  foreach pin [get_pins -quiet {u_source*/geo_*}] {
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    while {$net ne ""} {
+      lappend nets $net
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq ""} break
+      set cell [get_cells -of_objects $driver]
+      if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+      lappend buffers $cell
+      set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+    }
+  }
+  return [list $nets $buffers]
+}
+
+proc set_dont_touch_geometry_paths {on} {
+  lassign [geometry_paths] nets buffers
+  if {$on} {
+    set_dont_touch $nets
+    set_dont_touch $buffers
+  } else {
+    unset_dont_touch $nets
+    unset_dont_touch $buffers
+  }
+  puts "geometry paths: [llength $nets] nets and [llength $buffers] buffers [expr {$on ? "held" : "freed"}]"
+}

@@ -63,6 +63,10 @@ set cts_max_slew 60
 set clock_layers M4-M7
 set clock_estimate_layer M5
 set hold_margin 0
+# The last repair on extracted wires keeps a few ps in hand on both sides, since the final
+# extraction differs slightly from the one that it repairs on.
+set eco_setup_margin 5
+set eco_hold_margin 6
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
