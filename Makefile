@@ -15,7 +15,7 @@ include $(wildcard checks/*.mk)
 .PHONY: help
 help:
 	@echo "targets: synth-source place-source route-source synth-top place-top route-top"
-	@echo "         model bench signoff ci"
+	@echo "         model bench signoff handoff ci"
 
 # sign-off command, one output folder for each partial run
 SIGNOFF ?= signoff
@@ -49,7 +49,12 @@ layout-gate-top: final-top
 	$(SIGNOFF) run signoff/merida_pxb.toml --only $(LAYOUT_GATE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-gate/merida_pxb
 
 # continuous integration: the README's test command
-ci: lock bench-source bench-top
+# The benches and the layout flow run side by side, so that CI stays near half an hour.
+ci: lock
+	$(MAKE) -j 3 --output-sync=target bench-source bench-top ci-layout
+
+.PHONY: ci-layout
+ci-layout:
 	$(MAKE) abstract-source
 	$(MAKE) final-top
 	$(MAKE) early-source early-top check-floorplan-source

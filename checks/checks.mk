@@ -121,10 +121,12 @@ check-ir:
 	done; \
 	exit $$status
 
-# equivalence of the synthesized netlists with the RTL, where only a proof passes
+# equivalence of the routed netlists with the RTL, where only a proof passes
 PROVE_BUILD := $(CHECKS_BUILD)/prove
 # parameters of the partition's synthesis, none while it runs at the RTL's defaults
 PROVE_SOURCE_PARAMETERS ?=
+# partitions in the order of the top RTL's scan chain
+PROVE_TOP_SCAN_CHAIN := u_source0 u_source1 u_source2 u_source5 u_source4 u_source3
 
 # $(call prove_run,DESIGN)
 define prove_run
@@ -133,18 +135,19 @@ cd $$work && { $(call prove,job.yaml,prove.log); status=$$?; tail -1 prove.log; 
   [ $$status -eq 0 ] || { echo "prove $(1): failed (exit $$status), see $$work/prove.log"; exit 1; }; }
 endef
 
-prove-source: $(SOURCE_BUILD)/synth/pxb_source.v
+# synthesis's stages guide the partition's proof, while the top's cannot read them
+prove-source: $(SOURCE_BUILD)/final/pxb_source.v
 	@mkdir -p $(PROVE_BUILD)
-	@RTL_FILES="$(SOURCE_RTL)" RTL_PARAMETERS="$(PROVE_SOURCE_PARAMETERS)" BLACKBOXES="" \
+	@RTL_FILES="$(SOURCE_RTL)" RTL_PARAMETERS="$(PROVE_SOURCE_PARAMETERS)" BLACKBOXES="" SCAN_CHAIN="" \
 	  LIBS="$(call cell_libs,$(SOURCE_VT),SS) $(MACRO_LIBS)" \
 	  tools/equivalence/prepare.sh pxb_source $$(readlink -f $(BUILD))/checks/prove/pxb_source \
-	  $(SOURCE_BUILD)/synth/pxb_source.v $(SOURCE_BUILD)/synth/stages
+	  $(SOURCE_BUILD)/final/pxb_source.v $(SOURCE_BUILD)/synth/stages
 	$(call prove_run,pxb_source)
 
-prove-top: $(TOP_BUILD)/synth/merida_pxb.v
+prove-top: $(TOP_BUILD)/final/merida_pxb.v
 	@mkdir -p $(PROVE_BUILD)
 	@RTL_FILES="$(TOP_RTL) rtl/pxb_source.sv" RTL_PARAMETERS="" BLACKBOXES="pxb_source" \
-	  LIBS="$(call cell_libs,$(TOP_VT),SS) $(MACRO_LIBS)" \
+	  SCAN_CHAIN="$(PROVE_TOP_SCAN_CHAIN)" LIBS="$(call cell_libs,$(TOP_VT),SS) $(MACRO_LIBS)" \
 	  tools/equivalence/prepare.sh merida_pxb $$(readlink -f $(BUILD))/checks/prove/merida_pxb \
-	  $(TOP_BUILD)/synth/merida_pxb.v $(TOP_BUILD)/synth/stages
+	  $(TOP_BUILD)/final/merida_pxb.v
 	$(call prove_run,merida_pxb)

@@ -29,7 +29,7 @@ source_env = DESIGN=pxb_source LEVEL_SETTINGS=flow/pxb_source/settings.tcl \
 .PHONY: views-source synth-source floorplan-source place-source cts-source route-source eco-source \
   final-source abstract-source picture-source check-floorplan-source
 
-synth-source: $(SOURCE_RTL) tools/synth.tcl $(SOURCE_SDC_FILES)
+synth-source: views-source $(SOURCE_RTL) tools/synth.tcl $(SOURCE_SDC_FILES)
 	$(call run_stage,$(SOURCE_BUILD)/synth,\
 	  $(SOURCE_RTL) tools/synth.tcl $(SOURCE_SDC_FILES),\
 	  VT=$(SOURCE_VT) EFFORT=$(SOURCE_EFFORT) DONT_USE=$(SYNTH_DONT_USE),\
