@@ -46,9 +46,9 @@ decap cells, so they always match the layout that is checked.
      - none (a record)
      - the sign-off's drop files of both levels
    * - ``prove-source``, ``prove-top``
-     - the synthesized netlist is equal to the RTL
+     - the final netlist is equal to the RTL, with ``scan_en`` at 0
      - a proof
-     - synthesized netlists and RTL
+     - final netlists and RTL
 
 Scan shift
 ----------
@@ -136,15 +136,18 @@ folder.
 Equivalence
 -----------
 
-``make prove-source`` and ``make prove-top`` prove the last synthesized
-netlist of each level equal to the RTL with the team's equivalence checker.
-Synthesis leaves its stages beside the netlist, and the reference is written
-from the RTL by the synthesis tool. At the top the partition is a black box,
-compared at its pins. The job files and the preparation script are in
-``tools/equivalence/``. Only a proof passes, so a run that ends without an
-answer, or on its time budget of 30 minutes, fails. A netlist that is older
-than the RTL it is checked against fails too. ``PROVE_SOURCE_PARAMETERS``
-gives the partition's parameters when synthesis sets any.
+``make prove-source`` and ``make prove-top`` prove the final netlist of each
+level, the last that its flow writes, equal to the RTL with the team's
+equivalence checker. The reference is written from the RTL by the synthesis
+tool. At the top the partition is a black box, compared at its pins. Only the
+scan data path is taken off. ``scan_en`` is held at 0, ``scan_out`` is left
+out of both sides, and the top's copy of the netlist has each partition's
+``scan_in`` wired in the RTL's chain order, so the proof does not cover the
+scan wiring (the scan shift simulation does). The job files and the
+preparation script are in ``tools/equivalence/``. Only a proof passes, so a
+run that ends without an answer, or on its time budget of 30 minutes, fails.
+``PROVE_SOURCE_PARAMETERS`` gives the partition's parameters when synthesis
+sets any.
 
 Runs on bad inputs
 ------------------
@@ -179,12 +182,11 @@ Each check was run once on an input that it must reject.
      - fails: no ``NET.voltage.csv``, then drops of 50.2 to 53.7 mV do not
        fit a supply of 0.63 V
    * - ``prove-source``
-     - reference written with ``QUEUE_DEPTH`` 7 against a netlist of depth 6
-     - fails: not equivalent (exit 1), after 92 s
+     - copy of the final partition netlist with one AND2x2 made an OR2x2
+     - fails: not equivalent (exit 1), after 4 min
    * - ``prove-top``
-     - copy of the top RTL with the error outputs of ``u_source1`` and
-       ``u_source2`` swapped
-     - fails: not equivalent (exit 1), after 39 s
+     - copy of the final top netlist with one AND2x2 made an OR2x2
+     - fails: not equivalent (exit 1), after 5 s
 
 Results
 -------

@@ -23,3 +23,7 @@ pxb_source-route,pxb_source,route,,,,0,879,,"depth 6, kit abstract of the 128x64
 pxb_source-route,pxb_source,final,56.0,0,9.2,0,0,10208,"depth 6, run-time abstract, chains stitched by location: 11150 hold buffers, sign-off reading"
 pxb_source-route,pxb_source,final,54.7,0,10.7,0,0,10374,"depth 7, chains restitched along the clock tree: 5520 hold buffers; drop 1.11% at the tag register files"
 pxb_source-route,pxb_source,final,67.7,0,9.0,0,0,10293,"depth 7, M5 straps every 0.54 um over the register files, their clock buffers 5 um out: 4232 hold buffers; drop 0.50% at a clock buffer beside a vertex register file"
+merida_pxb-geometry-pins,merida_pxb,final,-2.2,-9.6,-4.5,,0,,"layout tool's reading, routed repair with 3 ps hold margin"
+merida_pxb-geometry-pins,merida_pxb,final,-1.2,-9.0,-4.5,,0,,"layout tool's reading, 5 ps setup and 6 ps hold margin"
+merida_pxb-geometry-pins,merida_pxb,final,2.0,0,-3.3,,0,,"OpenSTA's reading, delay cells chosen on the layout tool's slack"
+merida_pxb-geometry-pins,merida_pxb,final,12.1,0,4.2,,0,,"OpenSTA's reading, delay cells chosen on OpenSTA's slack (861)"
