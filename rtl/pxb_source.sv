@@ -42,14 +42,16 @@ module pxb_source #(
     reset_n <= rst_n;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       die <= '0;
-      run <= 1'b0;
-    end else begin
+    else
       die <= die_id;
-      run <= bist_run;
-    end
   end
+
+  // The run level belongs to the test access port, as at the top. Cleared by a core reset, a run
+  // bit held across rst_n would rise again after it and start a new run.
+  always_ff @(posedge clk)
+    run <= bist_run;
 
   // memory BIST
   logic            bist_active;
