@@ -51,6 +51,43 @@ proc leaf_buffers {block} {
 }
 set leaves [leaf_buffers $block]
 if {![llength $leaves]} { error "no leaf buffers in the clock tree" }
+
+# core M5 straps, clear of the register files' own grids
+proc strap_columns {block} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set columns {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire getDY] < [$wire getDX] * 20} continue
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set over_macro 0
+        foreach box $macros {
+          if {$x > [$box xMin] && $x < [$box xMax] && [$wire yMin] >= [$box yMin] - 2000 && [$wire yMax] <= [$box yMax] + 2000} {
+            set over_macro 1
+          }
+        }
+        if {!$over_macro} { lappend columns [list $net $x [$wire yMin] [$wire yMax]] }
+      }
+    }
+  }
+  return $columns
+}
+set columns [strap_columns $block]
+
+# nearest core VDD strap at a point
+proc nearest_strap {columns x y} {
+  set best ""
+  foreach column $columns {
+    lassign $column net column_x low high
+    if {$net ne "VDD" || $y < $low || $y > $high} continue
+    if {$best eq "" || abs($column_x - $x) < abs($best - $x)} { set best $column_x }
+  }
+  return $best
+}
 set index 0
 foreach {first second} $macro_clocks {
   lassign [$first getAvgXY] found x y
@@ -73,12 +110,25 @@ foreach {first second} $macro_clocks {
   $second connect $net
   set box [[$first getInst] getBBox]
   set out [expr {round($macro_clock_buffer_room * $dbu)}]
-  set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? $x - $out : $x + $out}]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set x [expr {$x + $side * $out}]
+
+  # Each buffer drives two register file clock pins of 25 fF. Centred on a VDD strap, clear of the
+  # row-end straps, it draws its current from the via stack and not along the thin rails, which
+  # cost 2.8 mV at the row ends.
+  set strap [nearest_strap [lmap column $columns {
+    lassign $column net column_x
+    if {$side * ($column_x - [lindex [$first getAvgXY] 1]) < $out / 2} continue
+    set column
+  }] $x $y]
+  if {$strap ne ""} { set x $strap }
+  set x [expr {$x - [[$buffer getMaster] getWidth] / 2}]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   puts "clock: [[$first getInst] getName] on [$buffer getName], beside [$nearest getName]"
   incr index
 }
+
 detailed_placement
 
 source flow/common/scan_restitch.tcl
