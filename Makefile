@@ -63,11 +63,14 @@ ci-layout:
 	$(MAKE) layout-gate-top
 
 # every level from a clean checkout to GDS, the whole sign-off and the own checks
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_RECORD ?=
+
 signoff-source: abstract-source
-	$(SIGNOFF) run signoff/pxb_source.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/pxb_source.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-top: final-top signoff-source
-	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff: signoff-top
 	$(MAKE) check-scan check-xprop check-flat-timing check-vt check-ir

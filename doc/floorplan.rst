@@ -7,8 +7,9 @@ middle of the die. There the flit buses meet in a spine that runs east to
 west, with the arbiter and the crossbar at its centre. The rasterizer outputs
 leave at the east end of the spine and the link outputs at the west end.
 
-Every figure in this description is planned. The flow replaces each with the
-measured one, in the measured column of the tables, as the levels are built.
+Every figure in this description is planned, and the measured column gives
+what the final layouts of commit "Top: the geometry pins closed on the open
+timing engine" came to.
 
 Outline
 -------
@@ -21,25 +22,25 @@ Outline
      - measured
    * - cells per partition
      - 48,000
-     - to be measured
+     - 35,256 synthesized, 44,590 placed with scan, tree and repair buffers
    * - partition outline
      - 159 x 89 um
-     - to be measured
+     - 149.47 x 84.24 um (core 148.39 x 83.16 um)
    * - partition utilization
      - 66%
-     - to be measured
+     - 66% synthesized, 77% with scan flops and taps, 85% routed
    * - spine height
      - 60 um
-     - to be measured
+     - 59.9 um
    * - channels between partitions
      - 8 um
-     - to be measured
+     - 8.2 um
    * - north and south edge strips
      - 8 um
-     - to be measured
+     - 8.1 um
    * - die outline
      - 510 x 255 um
-     - to be measured
+     - 480.82 x 244.62 um (117,617 um2)
 
 The partition holds 48,000 cells and eight macros: four ``fakeregfile_128x64``
 of 8.36 x 33.6 um for the vertex buffer and four ``fakeregfile_64x64`` of
