@@ -49,18 +49,13 @@ layout-gate-top: final-top
 	$(SIGNOFF) run signoff/merida_pxb.toml --only $(LAYOUT_GATE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-gate/merida_pxb
 
 # continuous integration: the README's test command
-# The benches and the layout flow run side by side, so that CI stays near half an hour.
-ci: lock
-	$(MAKE) -j 3 --output-sync=target bench-source bench-top ci-layout
+# The benches, the layout flow and the checks on each stage run side by side, each as soon as
+# its stage is built, so that CI stays near half an hour.
+CI_CHECKS := bench-source bench-top early-source early-top check-floorplan-source prove-source prove-top \
+  layout-gate-source layout-gate-top
 
-.PHONY: ci-layout
-ci-layout:
-	$(MAKE) abstract-source
-	$(MAKE) final-top
-	$(MAKE) early-source early-top check-floorplan-source
-	$(MAKE) prove-source prove-top
-	$(MAKE) layout-gate-source
-	$(MAKE) layout-gate-top
+ci: lock
+	$(MAKE) -j 8 --output-sync=target $(CI_CHECKS)
 
 # every level from a clean checkout to GDS, the whole sign-off and the own checks
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures

@@ -136,7 +136,7 @@ cd $$work && { $(call prove,job.yaml,prove.log); status=$$?; tail -1 prove.log; 
 endef
 
 # synthesis's stages guide the partition's proof, while the top's cannot read them
-prove-source: $(SOURCE_BUILD)/final/pxb_source.v
+prove-source: final-source
 	@mkdir -p $(PROVE_BUILD)
 	@RTL_FILES="$(SOURCE_RTL)" RTL_PARAMETERS="$(PROVE_SOURCE_PARAMETERS)" BLACKBOXES="" SCAN_CHAIN="" \
 	  LIBS="$(call cell_libs,$(SOURCE_VT),SS) $(MACRO_LIBS)" \
@@ -144,7 +144,7 @@ prove-source: $(SOURCE_BUILD)/final/pxb_source.v
 	  $(SOURCE_BUILD)/final/pxb_source.v $(SOURCE_BUILD)/synth/stages
 	$(call prove_run,pxb_source)
 
-prove-top: $(TOP_BUILD)/final/merida_pxb.v
+prove-top: final-top
 	@mkdir -p $(PROVE_BUILD)
 	@RTL_FILES="$(TOP_RTL) rtl/pxb_source.sv" RTL_PARAMETERS="" BLACKBOXES="pxb_source" \
 	  SCAN_CHAIN="$(PROVE_TOP_SCAN_CHAIN)" LIBS="$(call cell_libs,$(TOP_VT),SS) $(MACRO_LIBS)" \
