@@ -165,8 +165,8 @@ analysis (1.5 mW per 128x64 macro and 1.2 mW per 64x64 macro) are estimates.
 Views
 -----
 
-Each level is delivered with the views below. They are built by make from a
-clean checkout once the level has routed.
+Each level is delivered with the views below. ``make handoff`` builds them
+from a clean checkout into ``build/handoff/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
@@ -181,16 +181,18 @@ clean checkout once the level has routed.
      - abstract with signal pins on the edges, and supply pins on M9
      - abstract with signal pins, and supply pins on M6
    * - Liberty
-     - one per corner: slow (SS, 0.63 V, 100 C) and fast (FF)
+     - one per corner (slow, typical, fast), each written in a session of
+       its own and without the board's driving cells
      - one per corner, as for the top
    * - netlist
      - routed gate-level Verilog
      - routed gate-level Verilog
    * - SPEF
-     - one per corner
-     - one per corner
+     - one, from the flow's extraction of the routed layout
+     - one, as for the top
    * - SDC
-     - one per mode: ``func``, ``shift``, ``bist``
+     - one per mode (``func``, ``shift``, ``bist``), written flat with the
+       port budgets resolved against the final clock tree
      - one per mode
 
 The macro models have a typical view only, derated by 10%. Timing through the
