@@ -29,8 +29,9 @@ if {$parasitics} {
 
 # With a built tree the port budgets are set against the registers' mean clock arrival.
 set ::clock_tree_built $parasitics
+# The layout stages' own reading (the constraints hook) adds margins of its own, 65 ps more than
+# the sign-off finds on the partition, so the flat reading stays plain, as the sign-off's is.
 read_sdc $::env(FLAT_SDC)
-if {[info exists ::env(CONSTRAINTS_HOOK)]} { source $::env(CONSTRAINTS_HOOK) }
 
 # The collar select is held inside each partition as the partition's own mode files hold it,
 # and left free in shift.

@@ -43,3 +43,28 @@ reason = "the top's own registers join the scan chains after synthesis, between 
 synth = "build/merida_pxb/synth/merida_pxb.v"
 def = "build/merida_pxb/final/merida_pxb.def"
 gds = "build/merida_pxb/final/merida_pxb.gds"
+
+# clk and tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.done_centre", "u_output_lnk0.error", "u_output_lnk1.error", "u_output_lnk2.error", "u_output_ras0.error", "u_output_ras1.error", "u_source*.err", "u_tap.bist_run"]
+reason = "levels that hold until a reset or a new run, each bit through its own two-stage synchronizer (u_done_sync and u_status_sync into tck, u_run_sync into clk)"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bist_control.fail_centre"]
+to = ["u_tap.dr_shift"]
+reason = "the fail bits settle before the done bit of the same run, and tck reads them only once that done bit has come through its synchronizer; they hold until the next run (+test=bist reads them after done)"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_sync.stage1_q"]
+reason = "asynchronous core reset, taken through a two-stage synchronizer and then the registered reset tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap.u_trst_sync.stage1_q"]
+reason = "asynchronous reset of the test access port, taken through a two-stage synchronizer in tck"
