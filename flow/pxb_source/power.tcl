@@ -12,6 +12,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08 -snap_to_grid
+# top-edge straps
+# At the core's pitch the last M6 pair stands 3.8 um below the core's top edge, and the register
+# files' clock buffers in the rows above it dropped 2.3 mV. One more pair runs 1.5 um below that edge.
+set core_top [expr {double([[[ord::get_db_block] getCoreArea] dy]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -number_of_straps 1 \
+  -starts_with POWER -offset [expr {$core_top - 1.5}] -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
