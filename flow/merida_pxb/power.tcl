@@ -25,10 +25,10 @@ foreach column [bump_columns $die_width] {
   }
 }
 
-# The V8 arrays, and the V6 arrays down to the partitions, are spread to the cut pitches that
-# the kit's rules want, since the default packs them closer.
+# The V8 arrays, and the V6 arrays of the stacks down to the rails and to the partitions, are
+# spread to the cut pitches that the kit's rules want, since the default packs them 34 nm apart.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
