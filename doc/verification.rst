@@ -191,8 +191,9 @@ Each check was run once on an input that it must reject.
 Results
 -------
 
-The last run read the final layouts of both levels, with the parasitics that
-their flows extract. No sign-off drop files existed yet.
+The last run read the final layouts of both levels of commit "Top: the V6
+arrays of the grid's stacks at the kit's cut pitch", with the parasitics that
+their flows extract, and the drop files of that commit's whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -202,31 +203,35 @@ their flows extract. No sign-off drop files existed yet.
      - result
    * - ``check-scan-source``
      - final partition
-     - pass, 12,379 flops in 16 chains of 773 or 774
+     - pass, 13,981 flops in 16 chains
    * - ``check-scan-top``
      - final top and partition
-     - pass, 78,280 flops in 16 chains of 4,888 to 4,895
+     - pass, 87,892 flops in 16 chains
    * - ``check-xprop``
      - RTL
-     - pass
+     - pass, control outputs known through 300 clk and 8 tck cycles after
+       reset
    * - ``check-flat-timing``
      - final top and partition
-     - fails, see below
+     - pass, see below
    * - ``check-vt``
      - final top and partition
-     - pass, no SLVT cells
+     - pass, no SLVT cells (250,434 RVT and 61,352 LVT in the die)
    * - ``check-ir``
-     - none
-     - fails, no sign-off drop files
+     - whole sign-off runs of both levels
+     - @IRCHECK@
    * - ``prove-source``
-     - synthesized partition
-     - pass, in 11 s
+     - final partition
+     - pass (equivalent, with ``scan_en`` at 0 and the eight register files
+       compared at their pins)
    * - ``prove-top``
-     - synthesized top
-     - pass, in 3 s
+     - final top
+     - pass (equivalent, with ``scan_en`` at 0 and the six partitions
+       compared at their pins)
 
 The flat timing gave the figures below. Hold and skew are the same in every
-mode.
+mode, and the skew includes the 25 ps (setup) and 8 ps (hold) of clock
+uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -235,22 +240,22 @@ mode.
      - value
      - where
    * - setup slack, ``func`` and ``bist``, slow
-     - -1227 ps
-     - scan link from ``u_source2`` into ``SI`` of flops in ``u_source3``,
-       timed at the functional clock
+     - 39.9 ps
+     -
    * - setup slack, ``shift``, slow
-     - 386 ps
+     - 499.1 ps
      -
    * - hold slack, slow and fast
-     - 1.0 ps and -14.5 ps
-     - ``geo0_valid`` into ``u_source0/u_ingress.spare[118]`` at the fast
-       corner
+     - 34.5 ps and 12.3 ps (``shift``), 53.3 ps and 19.9 ps (``func``,
+       ``bist``)
+     -
    * - setup skew
-     - 106.0 ps
-     - ``u_column_stage4.grant_out[1]`` to ``u_source4/u_queues.grant_q[1]``
+     - 103.8 ps
+     - from a spine column register to a queue register of ``u_source4``
    * - hold skew
-     - -96.1 ps
-     - ``u_source1/u_queues.flit[125]`` to ``u_column_stage1.flit_out[125]``
+     - 95.5 ps
+     - from a queue register of a partition to its spine column register
 
-The layouts were being rebuilt while these checks ran, so the figures hold for
-the layouts of one moment only.
+An earlier reading took the layout stages' own constraints hook, whose extra
+margins read the partition about 65 ps worse than the sign-off does, and
+failed at -65.7 ps. The check now reads plainly, as the sign-off does.
