@@ -27,3 +27,7 @@ merida_pxb-geometry-pins,merida_pxb,final,-2.2,-9.6,-4.5,,0,,"layout tool's read
 merida_pxb-geometry-pins,merida_pxb,final,-1.2,-9.0,-4.5,,0,,"layout tool's reading, 5 ps setup and 6 ps hold margin"
 merida_pxb-geometry-pins,merida_pxb,final,2.0,0,-3.3,,0,,"OpenSTA's reading, delay cells chosen on the layout tool's slack"
 merida_pxb-geometry-pins,merida_pxb,final,12.1,0,4.2,,0,,"OpenSTA's reading, delay cells chosen on OpenSTA's slack (861)"
+pxb_source-supply-drop,pxb_source,final,73.5,0,11.0,0,0,10487,"sign-off, row-end M5 straps: drop 0.394% VDD, 0.384% VSS"
+pxb_source-supply-drop,pxb_source,final,63.5,0,11.9,0,0,,"sign-off, register file clock buffers on VDD straps: drop 0.306% VDD, 0.324% VSS"
+pxb_source-supply-drop,pxb_source,final,62.1,0,11.7,0,0,,"sign-off, M6 pair over the top rows: drop 0.280% VDD, 0.274% VSS"
+merida_pxb-geometry-pins,merida_pxb,final,10.6,0,2.8,,0,,"sign-off, first whole run: V6 spacing markers in the grid's stacks (37902), crossings unlisted"
