@@ -23,7 +23,7 @@ handoff-source: abstract-source
 	      $(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF)/pxb_source/sdc_$(mode).log) && ) true)
 
 # The top's own views, one corner a session, on the partition's view of the same corner.
-TOP_ABSTRACT := $(TOP_BUILD)/abstract
+TOP_ABSTRACT = $(TOP_BUILD)/abstract
 top_view_env = $(top_env) STAGE_DIR=$(TOP_ABSTRACT) START_DB=$(TOP_BUILD)/final/merida_pxb.odb \
   SPEF=$(TOP_BUILD)/final/merida_pxb.spef VIEW_SDC=constraints/merida_pxb/views.sdc
 
