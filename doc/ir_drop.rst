@@ -76,7 +76,8 @@ bump to a partition's rail stays within 1.3%, under the die's 2.4%.
 Both hot spots lie at the middle of the spine, where the crossbar's output
 registers and the clock trunk's last buffers stand (``u_crossbar.out_flit``
 registers at 243.9, 122.3 um on VDD, ``clkbuf_0_clk_trunk_2`` at 243.4,
-122.6 um on VSS). The drop rose from 0.83% to 1.02% when the V6 arrays of
-the grid's stacks were spread to the kit's cut pitch, which leaves seven cuts
-where there were eight. The ten worst places of each rail are listed in
+122.6 um on VSS). The drop rose from 0.83% to 1.02% between the top's two
+whole runs, in which the V6 arrays of the grid's stacks were spread to the
+kit's cut pitch (seven cuts where there were eight) and the partition gained
+its M6 pair over the top rows. The two were not measured apart. The ten worst places of each rail are listed in
 ``ir/merida_pxb.rst``.
