@@ -8,8 +8,8 @@ west, with the arbiter and the crossbar at its centre. The rasterizer outputs
 leave at the east end of the spine and the link outputs at the west end.
 
 Every figure in this description is planned, and the measured column gives
-what the final layouts of commit "Top: the geometry pins closed on the open
-timing engine" came to.
+what the final layouts of commit "Top: the V6 arrays of the grid's stacks at
+the kit's cut pitch" came to.
 
 Outline
 -------
@@ -22,7 +22,7 @@ Outline
      - measured
    * - cells per partition
      - 48,000
-     - 35,256 synthesized, 44,590 placed with scan, tree and repair buffers
+     - 35,567 synthesized, 46,361 placed with scan, tree and repair buffers
    * - partition outline
      - 159 x 89 um
      - 149.47 x 84.24 um (core 148.39 x 83.16 um)
@@ -189,23 +189,25 @@ between them.
    * - partition
      - from its M6 pins to its rails
      - 0.3%
-     - to be measured
+     - 0.280% (VDD), 0.274% (VSS)
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - to be measured
+     - 0.887% (VDD), 1.017% (VSS)
    * - whole die
      - from the bumps to any rail
      - 2.4%
-     - to be measured
+     - at most 1.30% (the two levels' worst added)
 
-The virus power is estimated at about 1.3 W/mm2, about 170 mW over the die
+The virus power was estimated at about 1.3 W/mm2, about 170 mW over the die
 or 270 mA at 0.63 V. The 48 macros take 64.8 mW of it, at the macro power
 used for IR analysis (1.5 mW per 128x64 and 1.2 mW per 64x64 macro). Both
 figures are estimates. A grid-only drop
 analysis of the top floorplan at this current proves the M7 to M9 straps
 before placement, and the sign-off IR check at each level gives the measured
-figures.
+figures. The sign-off measured 537 mW at the virus workload (85.3 mW a
+partition and 25.7 mW for the top's own cells), over three times the early
+estimate, and the drop still stays within each share (doc/ir_drop.rst).
 
 Clock
 -----
@@ -227,7 +229,8 @@ it.
      - measured
    * - skew over both levels
      - at most 120 ps
-     - to be measured
+     - 46.2 ps between arrivals (SS), 103.8 ps in the flat timing with
+       uncertainty and derates
    * - partition insertion delay
      - set by the partition's tree
-     - to be measured
+     - 175 to 226 ps at SS, 104 to 133 ps at FF

@@ -1,0 +1,33 @@
+name,figure,value
+merida_pxb,bench_triangle_interval_cycles,3
+merida_pxb,bench_virus_end_ns,2890.4
+merida_pxb,bench_virus_start_ns,670.4
+merida_pxb,cell_area_um2,4063.13
+merida_pxb,core_area_um2,116055
+merida_pxb,die_area_um2,117617
+merida_pxb,excepted_endpoints,8432
+merida_pxb,exceptions,18
+merida_pxb,hold_slack_ns,0.002344
+merida_pxb,max_delays_ns,0.7407
+merida_pxb,multicycles,3
+merida_pxb,period_ns,0.7407
+merida_pxb,power_mw,25.6555
+merida_pxb,setup_slack_ns,0.003716
+merida_pxb,synth_cells,12921
+merida_pxb,timed_endpoints,21679
+merida_pxb,wire_length_um,469428
+pxb_source,bench_triangle_interval_cycles,3
+pxb_source,bench_virus_end_ns,2890.4
+pxb_source,bench_virus_start_ns,670.4
+pxb_source,cell_area_um2,8381.44
+pxb_source,core_area_um2,12340.3
+pxb_source,die_area_um2,12591.5
+pxb_source,excepted_endpoints,0
+pxb_source,exceptions,4
+pxb_source,hold_slack_ns,0.011739
+pxb_source,period_ns,0.7407
+pxb_source,power_mw,85.2738
+pxb_source,setup_slack_ns,0.062053
+pxb_source,synth_cells,35567
+pxb_source,timed_endpoints,101002
+pxb_source,wire_length_um,311353
