@@ -1,5 +1,5 @@
 # One mode's constraints written out flat, with the port budgets resolved against the final
-# clock tree, so that the integrator needs neither this tree of files nor the helper that they source.
+# clock tree, so that the integrator needs neither this tree of files nor the procedures that they source.
 source $::env(LEVEL_SETTINGS)
 set design $::env(DESIGN)
 set mode $::env(MODE)
