@@ -34,7 +34,10 @@ TOP_TARGETS := views-top synth-top floorplan-top place-top grt-top irgrid-top bu
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS): THREADS = $(TOP_THREADS)
 
-synth-top: $(TOP_RTL) tools/synth.tcl $(TOP_SDC_FILES) $(TOP_VIEWS)
+# the stage that writes the partition's views; views-top for the early ones
+PARTITION_VIEWS_STAGE ?= abstract-source
+
+synth-top: $(PARTITION_VIEWS_STAGE) $(TOP_RTL) tools/synth.tcl $(TOP_SDC_FILES)
 	$(call run_stage,$(TOP_BUILD)/synth,\
 	  $(TOP_RTL) tools/synth.tcl $(TOP_SDC_FILES) $(TOP_VIEWS),\
 	  VT=$(TOP_VT) EFFORT=$(TOP_EFFORT) DONT_USE=$(SYNTH_DONT_USE),\
