@@ -127,7 +127,7 @@ proc next_on_chain {net chain} {
       set pin [[$term getMTerm] getName]
       set cell [[[$term getInst] getMaster] getName]
       if {$pin eq "SI"} { return [list flop [$term getInst]] }
-      if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $cell]} {
+      if {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} $cell]} {
         set out [[$term getInst] findITerm Y]
         if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] }
       }
