@@ -149,8 +149,11 @@ most cases together as well.
      - A board rule asserts ``rst_n`` on all four dies together, for at
        least the time that the links need to drain. The interface description
        (section Resets) and the integration notes state it.
-     - the board rule in the integration notes only, since a one-die
-       testbench cannot show the case
+     - ``+test=reset``, for the die's own part: ``rst_n`` falls while an owner
+       holds the first flit of a fill, its receiver is reset with it, and the
+       traffic after the reset is checked against a flushed mirror. The case
+       across dies needs a bench of the board and is not simulated; the board
+       rule stands in the interface description and the integration notes.
    * - DR-14
      - moderate
      - A triangle looked up just after a counter wrap may still name a vertex
@@ -161,7 +164,11 @@ most cases together as well.
        counter. A tag is cached within 128 vertices of its vertex, so it is
        gone before the number recurs. A triangle after a preset may name only
        vertices received after the preset.
-     - ``+test=edges`` (a counter preset near the wrap and across bit 31)
+     - ``+test=edges``: presets just below each change of bit 31 (0 to 1 and
+       1 to 0), and the same three vertices named by a triangle just before
+       and just after the change, which must be sent again. A full round of
+       the counter (2^32 vertices) is not simulated; the argument above
+       covers it.
    * - DR-15
      - serious
      - After a kind parity error the beat's kind cannot be trusted. Whether
@@ -170,8 +177,11 @@ most cases together as well.
      - A kind parity error, a reserved kind, a sequence error, a
        configuration parity error or a counter error poisons every later flit
        until ``rst_n``.
-     - ``+test=parity`` (kind and configuration errors, each followed by a
-       core reset)
+     - ``+test=parity``: the kind parity bit and, separately, the kind
+       itself flipped on the second beat of a vertex, a reserved kind, a
+       sequence error, and a configuration beat and a PRESET beat that fail
+       parity. Every later flit of the partition must leave poisoned, until
+       a core reset.
    * - DR-16
      - serious
      - After a poisoned fill, the owner's slot may hold a bad vertex while the
@@ -180,15 +190,18 @@ most cases together as well.
      - A poisoned fill marks the mirror suspect. Every triangle flit is
        poisoned while it is suspect, and the automatic flush that it requests
        clears it.
-     - ``+test=parity`` (vertex quarter errors, with the stream paused until
-       the flush is done)
+     - ``+test=parity``: a vertex with a bad quarter, and a second triangle
+       on the same vertices right behind the first, which hits the slot that
+       the poisoned fill wrote and must leave poisoned; the stream then
+       pauses until the flush is done.
    * - DR-17
      - moderate
      - With the folded bit taken from the byte parity bits, two failed bytes
        in one quarter cancel and the quarter leaves with good parity.
      - The folded bit is the parity of the quarter's 64 data bits, inverted
        when any of its bytes failed the ingress check.
-     - ``+test=parity`` (two bad bytes in one quarter)
+     - ``+test=parity``: one flipped bit in each of two bytes of one
+       quarter
 
 Found sound
 -----------

@@ -188,6 +188,48 @@ Each check was run once on an input that it must reject.
      - copy of the final top netlist with one AND2x2 made an OR2x2
      - fails: not equivalent (exit 1), after 5 s
 
+Review cases on faulty copies of the RTL
+----------------------------------------
+
+The directed bench cases for DR-13 to DR-17 (see the design review) pass on
+the RTL. Each was also run on a copy of the RTL with the protection that it
+shows taken out, by the sign-off's bench check alone (design and bench) on
+the bench of commit "Bench: directed cases for the second review's resets,
+counter wrap and parity". Every copy fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change in the copy
+     - outcome
+   * - DR-16
+     - ``pxb_packer``: a suspect mirror no longer poisons triangle flits
+     - ``+test=parity`` fails: a triangle flit of source 1 leaves clean
+       where poison is expected
+   * - DR-14
+     - ``pxb_vertex_counter``: bit 31 changing from 0 to 1 no longer flushes
+     - ``+test=edges`` fails at the directed triangle after the change (a
+       triangle where a fill of slot 60 is expected), and both
+       ``+test=random`` runs fail
+   * - DR-17
+     - ``pxb_ingress``: the folded bit of quarters 2 and 3 taken from the
+       eight input parity bits
+     - ``+test=parity`` fails: the fill with two bad bytes in one quarter
+       leaves clean
+   * - DR-15
+     - ``pxb_ingress``: kind parity and sequence errors no longer poison all
+     - ``+test=parity`` fails: clean flits after the kind parity error
+   * - DR-15
+     - ``pxb_ingress``: a configuration beat that fails parity no longer
+       poisons all
+     - ``+test=parity`` fails: clean flits after the rejected configuration
+       beat
+   * - DR-13
+     - ``pxb_ingress``: no mirror flush after a core reset
+     - ``+test=reset`` fails at the first core reset: a triangle hits a slot
+       that no fill wrote after the reset
+
 Results
 -------
 
