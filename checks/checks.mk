@@ -3,7 +3,7 @@
 CHECKS_BUILD  := $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_TARGETS := check-scan check-scan-source check-scan-top check-xprop check-flat-timing check-vt \
-  check-ir prove-source prove-top check-netlists
+  check-ir check-top-drop prove-source prove-top check-netlists
 .PHONY: $(CHECK_TARGETS) check-force
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
@@ -151,3 +151,20 @@ prove-top: final-top
 	  tools/equivalence/prepare.sh merida_pxb $$(readlink -f $(BUILD))/checks/prove/merida_pxb \
 	  $(TOP_BUILD)/final/merida_pxb.v
 	$(call prove_run,merida_pxb)
+
+# The top's static drop with each partition's current drawn along its supply pins, at the
+# sign-off's instance powers of both levels, its bump feed points and its typical supply (0.7 V).
+# It stands in for the sign-off's drop check at the top, which loads each partition's pins at
+# their middles (signoff/pending). DROP_SCALE=2 doubles the partitions' power, as a bad input.
+DROP_BUILD := $(CHECKS_BUILD)/top_drop
+DROP_SCALE ?= 1
+check-top-drop:
+	@mkdir -p $(DROP_BUILD)
+	@DROP_DB=$(BUILD)/merida_pxb/final/merida_pxb.odb \
+	  DROP_TOP_POWER=$(IR_SIGNOFF)/merida_pxb/power/instances.tsv \
+	  DROP_PARTITION_MW="$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])' $(IR_SIGNOFF)/pxb_source/report.json)" \
+	  DROP_BUMPS=signoff/merida_pxb.bumps.toml DROP_LIMITS=signoff/merida_pxb.limits.toml \
+	  DROP_VOLTS=0.7 DROP_SCALE=$(DROP_SCALE) DROP_DIR=$(DROP_BUILD) \
+	  $(call layout,checks/top_drop.tcl,$(DROP_BUILD)/top_drop.log); status=$$?; \
+	  grep -E "^(power:|VDD:|VSS:|TOP DROP)" $(DROP_BUILD)/top_drop.log || echo "TOP DROP FAIL: no result in $(DROP_BUILD)/top_drop.log"; \
+	  grep -q "^TOP DROP PASS" $(DROP_BUILD)/top_drop.log && exit $$status || exit 1
