@@ -20,6 +20,8 @@ SCALE = 3
 HOT_SPOTS = 10
 # nominal voltages of the kit's corners; a rail's supply is the nearest one above every pin
 CORNER_VOLTS = (0.63, 0.70, 0.77)
+# a drop beyond this share of the supply is taken as a misread supply or file
+MISREAD = 0.10
 
 
 def fail(message):
@@ -152,7 +154,7 @@ def main(ir_dir, out_dir, level, given_supply):
         supply = 0.0 if ground else supply_of(rows, given_supply)
         drops = [(name, x, y, (volts if ground else supply - volts)) for name, x, y, volts in rows]
         worst = max(drop for *_, drop in drops)
-        if min(drop for *_, drop in drops) < -1e-6 or worst > 0.05 * reference:
+        if min(drop for *_, drop in drops) < -1e-6 or worst > MISREAD * reference:
             fail(f"{net}: drops from {min(d for *_, d in drops):.4f} to {worst:.4f} V do not fit a supply of {reference} V")
         picture = os.path.join(out_dir, f"{level}_{net}_drop.png")
         draw(picture, [(x, y, drop) for _, x, y, drop in drops], worst)

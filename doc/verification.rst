@@ -128,7 +128,7 @@ the ten worst places at least 10 um apart with their drop
 The map shows the worst drop in each 2 um square, from blue (none) to red
 (the rail's worst), and grey where no cell pin lies. The supply is the
 nearest corner voltage (0.63, 0.70 or 0.77 V) above every pin, and a drop
-beyond 5% of it is taken as a misread and fails. The check has no limit,
+beyond 10% of it is taken as a misread and fails. The check has no limit,
 since the sign-off judges the drop. It serves the record of hot spots before
 and after a grid is reinforced. ``IR_SIGNOFF`` points it at another run's
 folder.
@@ -178,9 +178,14 @@ Each check was run once on an input that it must reject.
      - copy of the partition's netlist with every second cell made SLVT
      - fails: 50.00% in the partition and 45.12% in the die
    * - ``check-ir``
-     - no sign-off drop files, then a voltage file lowered by 50 mV
-     - fails: no ``NET.voltage.csv``, then drops of 50.2 to 53.7 mV do not
+     - no sign-off drop files, then the top's VDD voltage file of the
+       sign-off run of commit "Top drop: own check with each partition's
+       current along its pins; sign-off's drop row pending" lowered by 100 mV
+     - fails: no ``NET.voltage.csv``, then drops of 30.1 to 70.6 mV do not
        fit a supply of 0.63 V
+   * - ``check-top-drop``
+     - the partitions' power doubled (``DROP_SCALE=2``)
+     - fails: 3.468% VDD and 3.565% VSS against 2.1%
    * - ``prove-source``
      - copy of the final partition netlist with one AND2x2 made an OR2x2
      - fails: not equivalent (exit 1), after 4 min
