@@ -179,8 +179,9 @@ Each check was run once on an input that it must reject.
      - fails: 50.00% in the partition and 45.12% in the die
    * - ``check-ir``
      - no sign-off drop files, then the top's VDD voltage file of the
-       sign-off run of commit "Top drop: own check with each partition's
-       current along its pins; sign-off's drop row pending" lowered by 100 mV
+       sign-off's drop check, on the layouts that ``make signoff`` built from
+       commit "Bench: directed cases for the second review's resets, counter
+       wrap and parity", lowered by 100 mV
      - fails: no ``NET.voltage.csv``, then drops of 30.1 to 70.6 mV do not
        fit a supply of 0.63 V
    * - ``check-top-drop``
