@@ -193,11 +193,13 @@ between them.
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - 0.887% (VDD), 1.017% (VSS)
+     - 1.735% (VDD), 1.784% (VSS) by ``make check-top-drop``; the
+       sign-off's check reads 5.80% and 6.06% with each partition's current
+       at its pins' middles (doc/ir_drop.rst)
    * - whole die
      - from the bumps to any rail
      - 2.4%
-     - at most 1.30% (the two levels' worst added)
+     - at most 2.06% (the two levels' worst added)
 
 The virus power was estimated at about 1.3 W/mm2, about 170 mW over the die
 or 270 mA at 0.63 V. The 48 macros take 64.8 mW of it, at the macro power
@@ -207,7 +209,10 @@ analysis of the top floorplan at this current proves the M7 to M9 straps
 before placement, and the sign-off IR check at each level gives the measured
 figures. The sign-off measured 537 mW at the virus workload (85.3 mW a
 partition and 25.7 mW for the top's own cells), over three times the early
-estimate, and the drop still stays within each share (doc/ir_drop.rst).
+estimate. The partition stays within its share; the top stays within its
+share by the project's own drop check, with a small margin, and not by the
+sign-off's, whose model of the partitions' current is described in
+doc/ir_drop.rst.
 
 Clock
 -----

@@ -60,10 +60,34 @@ Top
 
 The top's grid (M7 to M9 straps, fed at the 225 bump points) was set at the
 floorplan, where the grid-only drop fell from 1.29% to 0.58% on VDD over three
-runs (runs/merida_pxb-grid-drop.rst); no maps were made of those runs. On the
-final layout the top drops 0.887% on VDD (6.21 mV) and 1.017% on VSS
-(7.12 mV), against 2.1%. With the partition's 0.280% the worst path from a
-bump to a partition's rail stays within 1.3%, under the die's 2.4%.
+runs at the early power estimate (runs/merida_pxb-grid-drop.rst); no maps were
+made of those runs.
+
+The sign-off's drop check at the top counts each partition with the 85.27 mW
+of its own run, 537.3 mW in all, and reads 5.80% on VDD (40.6 mV) and 6.06% on
+VSS (42.4 mV), against 2.1%. Its worst nodes are single points at the middle
+of each partition (the red dots in the maps below; the partitions themselves
+are grey, as no cell pin of the top lies there). The solver feeds each
+partition's current into one node at the middle of each of its 20 M6 supply
+pin straps, and its current report shows 6 to 7 mA running along each strap
+into that node. The partition's cells draw their current along the whole
+149 um strap, through the partition's own grid, whose drop from its pins is
+the partition's 0.280%. Most of the 5.80% lies on the few um of M6 between
+that node and the nearest M7 strap, and in the M7 to M9 straps that carry
+the current of 20 points. The sign-off's row stands in signoff/pending with a
+``tool:`` reason.
+
+``make check-top-drop`` solves the same routed top, with the same instance
+powers, bump feed points and sheet resistances, with the layout tool's solver,
+which spreads each partition's current over the 588 crossings of its M6 pins
+with the top's M7 straps (0.2 mA each). It reads 1.735% on VDD (12.1 mV) and
+1.784% on VSS (12.5 mV), against 2.1%, at the same partitions. With the
+partition's own 0.280%, the worst path from a bump to a partition's rail is
+about 2.06%, under the die's 2.4%. The margin at the top is small.
+
+An earlier top figure of 0.887% VDD and 1.017% VSS came from a whole run
+that started before the partition's own run had written its power, so it
+counted the top's 25.7 mW alone; it is withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +97,6 @@ bump to a partition's rail stays within 1.3%, under the die's 2.4%.
    * - .. image:: images/ir/merida_pxb_VDD.png
      - .. image:: images/ir/merida_pxb_VSS.png
 
-Both hot spots lie at the middle of the spine, where the crossbar's output
-registers and the clock trunk's last buffers stand (``u_crossbar.out_flit``
-registers at 243.9, 122.3 um on VDD, ``clkbuf_0_clk_trunk_2`` at 243.4,
-122.6 um on VSS). The drop rose from 0.83% to 1.02% between the top's two
-whole runs, in which the V6 arrays of the grid's stacks were spread to the
-kit's cut pitch (seven cuts where there were eight) and the partition gained
-its M6 pair over the top rows. The two were not measured apart. The ten worst places of each rail are listed in
+The maps are of the sign-off's drop files of the whole top run named in the
+README. The ten worst places of each rail are listed in
 ``ir/merida_pxb.rst``.
