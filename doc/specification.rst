@@ -50,7 +50,9 @@ carries one even parity bit per data byte (``geoN_par[i]`` is the XOR of
 
 The two beats of a vertex record are consecutive beats of the stream. A
 triangle or configuration beat between them is a sequence error, and the
-half-received vertex is abandoned. A beat whose kind fails its parity is
+half-received vertex is abandoned and takes no number. Its first beat has
+already been written into the buffer word of the vertex 128 numbers back, so
+that vertex's quarters 0 and 1 are lost. A beat whose kind fails its parity is
 still processed as the kind it carries, and a reserved kind is dropped. Both
 poison every later flit, so the receiver never takes a misaligned record as
 good.

@@ -307,3 +307,97 @@ uncertainty.
 An earlier reading took the layout stages' own constraints hook, whose extra
 margins read the partition about 65 ps worse than the sign-off does, and
 failed at -65.7 ps. The check now reads plainly, as the sign-off does.
+
+Mutant survivors
+----------------
+
+A mutant that no bench run catches is answered with a directed case in one of
+the existing runs, and the RTL is left as it is. The last whole sign-off run
+left eight survivors, four drawn in ``u_source0`` by the partition's run and
+four drawn over the whole top. Each case below was run on a copy of the RTL
+with its mutant written in by hand, in the named instance only, and fails
+there. A line without a run gives the reason why no input sequence at the
+top's ports changes an output, or none that the specification defines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - mutant
+     - case, or reason
+     - run
+   * - ``pxb_output_queues`` line 58, ``!next_order[k][0]`` stuck at 1 in the
+       select of queue 5 (``u_source0``)
+     - Not observable. It adds the select of queue 5 only when the next link 1
+       order entry is 11. That entry was pushed by the same queue write that
+       stored the flit now at the head of queues 4 and 5, so the OR into the
+       flit register gives the same word. Only a grant with no committed flit
+       behind it, which the arbiter never makes, could part the two heads.
+     - none
+   * - ``pxb_packer`` line 138, ``issue && !triangle`` stuck at 1 in the read
+       enable of vertex macro 1 (``u_source0``)
+     - Not observable. The extra reads happen only while the packer's step
+       is a first half. Once a first half issues, the step is its second half
+       until the flit register has taken the word, so macro 1 still holds the
+       word of the issue read then.
+     - none
+   * - ``pxb_triangle_table`` line 192, ``match_next |= ...`` stuck at 0
+       (``u_source0``)
+     - At the end of each source, 24 triangles in every table entry and
+       position, each followed by two records of which the second replaces
+       the vertex that the triangle names. The first beat of the second record
+       must wait, and with the mutant it replaces quarter 1 of that vertex
+       before the packer reads its fill. The statement stands for 24 steps
+       of an unrolled OR, and the copy was run with each step held at 0.
+     - ``+test=edges``
+   * - ``pxb_ingress`` line 231, ``pop`` stuck at 1 in the write enable of
+       quarters 2 and 3 (``u_source0``)
+     - No case. The extra writes go to quarters 2 and 3 of the word that the
+       record's first beat has just written, and the second beat writes them
+       again at the same address. No triangle in flight names that word, since
+       the first beat passed the hold-back. The only earlier reader is a
+       triangle after a sequence error that names vertex n - 128, whose
+       quarters 0 and 1 the cut-off beat has already replaced in the unchanged
+       design as well, so that poisoned fill has no defined contents. The
+       same mutant in the enable of quarters 0 and 1 is caught by four runs.
+     - none
+   * - ``pxb_bist_engine`` line 153, the value of the ``start`` branch of
+       ``started`` inverted (``u_source2``)
+     - A start clears ``started`` and every cycle without a start inverts it,
+       so ``geo2_ready`` rises every second cycle during and after a run. The
+       bench sampled ``geo_ready`` at a few points only, and now checks it low
+       in every cycle from 20 cycles after each start to the next core reset.
+     - ``+test=bist``
+   * - ``pxb_tag_lookup`` line 66, bit 0 of the reset value of ``compare_tag``
+       inverted (``u_source1``)
+     - Not observable. ``compare_tag`` is loaded at the edge at which
+       ``compare_valid`` rises, and the fill mask, the bypass and the tag
+       write use it only while ``compare_valid`` (or ``last_valid`` a cycle
+       later) is high. Before that only the data pins of the tag macros
+       differ, with their write enable low.
+     - none
+   * - ``pxb_ingress`` line 209, ``is_vertex`` stuck at 1 in
+       ``vertex_increment`` (``u_source3``)
+     - The sequence error case cuts a record off with a triangle on three
+       fresh vertices, and the record must take no number. Every flit after
+       the error is now checked in full, poisoned. With the mutant the record
+       is counted, and the triangle on the next three vertices reads the wrong
+       words.
+     - ``+test=parity``
+   * - ``pxb_triangle_table`` line 136, ``position_write`` inverted for
+       ``position_bad_bits`` (``u_source1``)
+     - A byte fault in quarter 0 of a vertex on every partition, not only on
+       source 0. Quarter 0 poisons its flits through the position read alone.
+     - ``+test=parity``
+
+The conditions that the three lines without a run in ``u_source0`` rest on
+(equal heads of the two queues of a link under an order entry of 11, a
+second-half step while a first half waits, no triangle in flight on a word
+that the extra writes reach) were also checked in every cycle of the ten
+runs, on a copy of the RTL with monitors added, and always held. The partition's mutant check,
+run again with the same draw after these cases, catches 28 of 30 mutants and
+19 of 20 in control logic, and its three survivors are those lines.
+
+The cases add 1,932 cycles to ``+test=edges`` and 1,145 to ``+test=parity``,
+and the per-cycle ``geo_ready`` check adds none. The ten runs take 10.5 s of
+simulation together in the sign-off's bench check, as before.
