@@ -394,9 +394,14 @@ The conditions that the three lines without a run in ``u_source0`` rest on
 (equal heads of the two queues of a link under an order entry of 11, a
 second-half step while a first half waits, no triangle in flight on a word
 that the extra writes reach) were also checked in every cycle of the ten
-runs, on a copy of the RTL with monitors added, and always held. The partition's mutant check,
-run again with the same draw after these cases, catches 28 of 30 mutants and
-19 of 20 in control logic, and its three survivors are those lines.
+runs, on a copy of the RTL with monitors added, and always held.
+
+The mutant checks were run again with the same draw after these cases, on
+commit "Bench: cases for the mutants that survived the last whole sign-off".
+The partition's catches 28 of 30 mutants and 19 of 20 in control logic, and
+its three survivors are the three lines without a run in ``u_source0``. The
+top's catches 29 of 30 and 20 of 20, and its one survivor is the reset value
+of ``compare_tag``.
 
 The cases add 1,932 cycles to ``+test=edges`` and 1,145 to ``+test=parity``,
 and the per-cycle ``geo_ready`` check adds none. The ten runs take 10.5 s of
