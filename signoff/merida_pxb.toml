@@ -5,6 +5,8 @@ design = "designs/merida_pxb.json"
 # top's flow writes from the partition's clock tree stage.
 [vars]
 partition_views = "build/pxb_source/abstract"
+# -D partition_lef=... takes another abstract of the same layout (make drop-pin-pieces)
+partition_lef = "build/pxb_source/abstract/pxb_source.lef"
 
 [[mode]]
 name = "func"
@@ -21,7 +23,7 @@ sdc = ["constraints/merida_pxb/bist.sdc"]
 # the hardened partition, placed six times, and the register files inside it
 [[macro]]
 name = "pxb_source"
-lef = "build/pxb_source/abstract/pxb_source.lef"
+lef = "$partition_lef"
 gds = "build/pxb_source/final/pxb_source.gds"
 lib = { slow = "$partition_views/pxb_source_slow.lib", typical = "$partition_views/pxb_source_typical.lib", fast = "$partition_views/pxb_source_fast.lib" }
 
