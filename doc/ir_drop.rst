@@ -75,7 +75,16 @@ into that node. The partition's cells draw their current along the whole
 the partition's 0.280%. Most of the 5.80% lies on the few um of M6 between
 that node and the nearest M7 strap, and in the M7 to M9 straps that carry
 the current of 20 points. The sign-off's row stands in signoff/pending with a
-``tool:`` reason.
+``tool:`` reason. The whole run on a new machine, from a clean clone, read
+the same figures.
+
+``make drop-pin-pieces`` runs the same check on the same layout with the
+partition's abstract cut so that each supply strap is 14 abutting pieces of
+the same metal, each meeting an M7 strap of its rail. The check then draws
+the current at the middle of each piece and reads 1.12% on VDD and 1.24% on
+VSS, with the worst points in the spine (runs/merida_pxb-drop-pin-pieces.rst).
+The flow keeps whole straps, since a layout from the cut abstract was never
+built or checked.
 
 ``make check-top-drop`` solves the same routed top, with the same instance
 powers, bump feed points and sheet resistances, with the layout tool's solver,

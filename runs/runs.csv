@@ -32,3 +32,5 @@ pxb_source-supply-drop,pxb_source,final,63.5,0,11.9,0,0,,"sign-off, register fil
 pxb_source-supply-drop,pxb_source,final,62.1,0,11.7,0,0,,"sign-off, M6 pair over the top rows: drop 0.280% VDD, 0.274% VSS"
 merida_pxb-geometry-pins,merida_pxb,final,10.6,0,2.8,,0,,"sign-off, first whole run: V6 spacing markers in the grid's stacks (37902), crossings unlisted"
 merida_pxb-drop-pin-pieces,merida_pxb,final,,,,,,,"sign-off drop check, partition pins as 280 pieces a rail: 1.12% VDD, 1.24% VSS (5.80% and 6.06% as 20 straps)"
+pxb_source-signoff,pxb_source,final,62.1,0,11.7,,0,8381,"whole sign-off by make signoff from a clean clone on a new machine: SIGNOFF PASS, 27 passed"
+merida_pxb-signoff,merida_pxb,final,3.7,0,2.3,,0,4063,"whole sign-off by make signoff from a clean clone on a new machine: SIGNOFF OPEN, 28 passed, ir open (5.80% VDD, 6.06% VSS, tool: row)"

@@ -11,7 +11,7 @@ merida_pxb,hold_slack_ns,0.002344
 merida_pxb,max_delays_ns,0.7407
 merida_pxb,multicycles,3
 merida_pxb,period_ns,0.7407
-merida_pxb,power_mw,25.6555
+merida_pxb,power_mw,537.298
 merida_pxb,setup_slack_ns,0.003716
 merida_pxb,synth_cells,12921
 merida_pxb,timed_endpoints,21679
