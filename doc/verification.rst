@@ -403,6 +403,10 @@ its three survivors are the three lines without a run in ``u_source0``. The
 top's catches 29 of 30 and 20 of 20, and its one survivor is the reset value
 of ``compare_tag``.
 
+The sign-off's gate-level check, run alone with this bench on the layouts of
+the last whole runs, passes 20 of 20 at each level (both netlists, three
+random starts and all ones).
+
 The cases add 1,932 cycles to ``+test=edges`` and 1,145 to ``+test=parity``,
 and the per-cycle ``geo_ready`` check adds none. The ten runs take 10.5 s of
 simulation together in the sign-off's bench check, as before.
