@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR  ?= /opt/signoff
-THREADS      ?= 4
+THREADS      ?= 8
 
 # sourced by every layout stage after its constraints
 CONSTRAINTS_HOOK ?= tools/hooks/constraints.tcl
