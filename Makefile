@@ -61,8 +61,21 @@ ci: lock
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RECORD ?=
 
+# The partition's whole sign-off is a stage like the layout's: it runs again only when what it reads
+# changes (its configuration and limits, the design description and every file that the RTL, bench
+# and models folders hold, its constraints, its netlist and layout files, the register file view and
+# the pending rows that name it), so that a change at the top alone does not start it again.
+SOURCE_SIGNOFF_INPUTS = signoff/pxb_source.toml signoff/pxb_source.limits.toml designs/pxb_source.json \
+  $(sort $(wildcard rtl/*.sv tb/* models/*)) $(SOURCE_SDC_FILES) $(SOURCE_BUILD)/synth/pxb_source.v \
+  $(SOURCE_FINAL)/pxb_source.def $(SOURCE_FINAL)/pxb_source.gds $(SOURCE_FINAL)/pxb_source.v \
+  $(SOURCE_FINAL)/pxb_source.spef $(SOURCE_MACRO_LEFS)
+
 signoff-source: abstract-source
-	$(SIGNOFF) run signoff/pxb_source.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	$(call run_stage,$(BUILD)/signoff/pxb_source,\
+	  $(SOURCE_SIGNOFF_INPUTS),\
+	  JOBS=$(SIGNOFF_JOBS) RECORD=$(SIGNOFF_RECORD) PENDING=$(shell grep '^pxb_source:' signoff/pending | sha256sum | cut -c1-16),\
+	  $(BUILD)/signoff/pxb_source/report.json,\
+	  $(SIGNOFF) run signoff/pxb_source.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
 
 signoff-top: final-top signoff-source
 	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)

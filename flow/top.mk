@@ -4,7 +4,7 @@
 TOP_BUILD   := $(BUILD)/merida_pxb
 TOP_VT      ?= R L
 TOP_EFFORT  ?= medium
-TOP_THREADS ?= 2
+TOP_THREADS ?= 4
 TOP_RTL     := rtl/merida_pxb.sv rtl/pxb_spine_stage.sv rtl/pxb_arbiter.sv rtl/pxb_credit_counter.sv \
   rtl/pxb_crossbar.sv rtl/pxb_output_stage.sv rtl/pxb_tap.sv rtl/pxb_bist_control.sv \
   rtl/pxb_reset_tree.sv rtl/pxb_error_status.sv rtl/pxb_sync.sv rtl/pxb_clock_gate.sv
@@ -20,7 +20,7 @@ PARTITION_GDS ?= $(BUILD)/pxb_source/final/pxb_source.gds
 TOP_SDC       := constraints/merida_pxb/func.sdc
 TOP_LAYOUT_SDC := constraints/merida_pxb/layout.sdc
 TOP_SDC_FILES := $(wildcard constraints/merida_pxb/*.sdc)
-TOP_FLOW      := flow/merida_pxb/settings.tcl flow/common/open.tcl $(LAYOUT_HOOKS)
+TOP_FLOW      := flow/merida_pxb/settings.tcl flow/common/supply_straps.tcl flow/common/open.tcl $(LAYOUT_HOOKS)
 TOP_VIEWS     := $(PARTITION_LEF) $(PARTITION_LIB)
 
 top_env = DESIGN=merida_pxb LEVEL_SETTINGS=flow/merida_pxb/settings.tcl LAYOUT_SDC=$(TOP_LAYOUT_SDC) \

@@ -16,5 +16,12 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
-if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef }
+if {$corner eq "slow"} {
+  # a partition's supply pins as pieces, one for each crossing with the top's straps
+  if {[info exists supply_pin_pieces] && $supply_pin_pieces} {
+    source flow/common/supply_pieces.tcl
+    cut_supply_pins $supply_pin_layer
+  }
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
+}
 report_clock_latency > $stage_dir/${corner}_clock.rpt

@@ -35,9 +35,10 @@ stream = $(KLAYOUT) -b -r flow/common/gds.py -rd layout_def=$(1) -rd lefs="$(abs
 # $(call run_stage,DIR,INPUTS,SETTINGS,OUTPUTS,COMMAND)
 # A stage runs again only when the digest of its input files and settings differs from the one that
 # its last good run left in DIR/inputs.sha256, or when one of its outputs is missing. File dates do not count.
+# The thread count is a setting of every stage, since the placer and router give other results at another.
 define run_stage
 @set -o pipefail; mkdir -p $(1); \
-digest=$$( { echo '$(strip $(3))'; sha256sum $(2); } | sha256sum | cut -c1-64 ) || exit 1; \
+digest=$$( { echo '$(strip $(3)) threads=$(THREADS)'; sha256sum $(2); } | sha256sum | cut -c1-64 ) || exit 1; \
 if [ "$$(cat $(1)/inputs.sha256 2>/dev/null)" = "$$digest" ] && ls $(4) >/dev/null 2>&1; then \
   echo "$(1): inputs unchanged"; \
 else \

@@ -11,7 +11,13 @@ set partition [[ord::get_db] findMaster pxb_source]
 set partition_width [expr {[$partition getWidth] / double($units)}]
 set partition_height [expr {[$partition getHeight] / double($units)}]
 set die_width [snap [expr {3 * $partition_width + 4 * $partition_channel}] 0.432]
-set die_height [snap [expr {2 * $partition_height + $spine_height + 2 * $edge_strip}] 0.27]
+set die_height [expr {round($die_width / $die_aspect / 0.27) * 0.27}]
+# the partitions' origins: a whole number of M7 pitches apart, on the placement grid
+set column_pitch [expr {ceil(($partition_width + $partition_channel) / $top_strap_pitch) * $top_strap_pitch}]
+set first_column [expr {floor($partition_channel / 0.432) * 0.432}]
+if {abs($column_pitch / 0.432 - round($column_pitch / 0.432)) > 1e-6} {
+  error "floorplan: the column pitch of $column_pitch um is off the 0.432 um placement grid"
+}
 set core_margin 1.08
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -23,14 +29,15 @@ align_tracks
 set north_y [expr {floor(($die_height - $edge_strip - $partition_height) / 0.27) * 0.27}]
 set south_y [snap $edge_strip 0.27]
 for {set column 0} {$column < 3} {incr column} {
-  set x [expr {floor(($partition_channel + $column * ($partition_width + $partition_channel)) / 0.432) * 0.432}]
+  set x [expr {$first_column + $column * $column_pitch}]
   place_macro -macro_name u_source$column -location [list $x $north_y] -orientation R0
   place_macro -macro_name u_source[expr {$column + 3}] -location [list $x $south_y] -orientation MX
 }
 set spine_low [expr {[[[$block findInst u_source3] getBBox] yMax] / double($units)}]
 set spine_high [expr {[[[$block findInst u_source0] getBBox] yMin] / double($units)}]
-puts [format "floorplan: die %.3f x %.3f um, spine %.2f um from y %.2f to %.2f" \
-  $die_width $die_height [expr {$spine_high - $spine_low}] $spine_low $spine_high]
+puts [format "floorplan: die %.3f x %.3f um (aspect %.4f, %.0f um2), spine %.2f um from y %.2f to %.2f, channels %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  [expr {$spine_high - $spine_low}] $spine_low $spine_high [expr {$column_pitch - $partition_width}]]
 
 source flow/merida_pxb/pins.tcl
 

@@ -8,13 +8,19 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0 -snap_to_grid
+# The M7 pairs stand at the same place over every partition, where the partition's abstract has
+# one supply-pin piece for each crossing. They are not snapped to the routing grid, since the
+# grid's 64 nm step does not divide the partitions' spacing.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($units)}]
+set first_x [expr {[lindex [[[ord::get_db_block] findInst u_source0] getLocation] 0] / double($units)}]
+set m7_offset [expr {fmod($first_x + $top_strap_phase - $core_left, $top_strap_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $top_strap_width -spacing $top_strap_spacing \
+  -pitch $top_strap_pitch -offset $m7_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0 -snap_to_grid
 
 # M9 straps stand in pairs under each bump column, so that every pad covers straps of both
 # rails, and optionally in pairs midway between the columns.
-set core [[ord::get_db_block] getCoreArea]
-set core_left [expr {[$core xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set pair_pitch [expr {2 * ($m9_width + $m9_spacing)}]
 foreach column [bump_columns $die_width] {
   foreach {centre pairs} [list $column $m9_pairs_per_pad [expr {$column + $bump_pitch / 2.0}] $m9_pairs_between] {

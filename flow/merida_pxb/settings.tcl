@@ -5,11 +5,13 @@ set extra_lefs [list $::env(PARTITION_LEF)]
 set extra_libs [list $::env(PARTITION_LIB)]
 
 # floorplan
-# The die follows from the partition's outline.
+# The die's width follows from the partition's outline: three partitions a row, their origins a
+# whole number of M7 strap pitches apart, with about 8 um at each end. Its height is half its
+# width, and the spine takes what two partitions and the two edge strips leave.
 set site asap7sc7p5t
 set partition_channel 8.0
 set edge_strip 8.0
-set spine_height 60.0
+set die_aspect 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set partition_row_halo 0.54
@@ -30,9 +32,8 @@ set m9_pairs_between 0
 set m8_width 1.6
 set m8_spacing 1.04
 set m8_pitch 5.28
-set m7_width 0.544
-set m7_spacing 0.544
-set m7_pitch 10.8
+# the M7 pairs, shared with the partition's abstract
+source flow/common/supply_straps.tcl
 
 # scan: the top's own segment of each chain, after the last partition; the synchronizers and
 # the test access port stay out

@@ -23,6 +23,9 @@ set signal_layers M2-M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M6
+# the abstract gives each supply strap as pieces, one for each crossing with the top's M7 straps
+set supply_pin_pieces 1
+source flow/common/supply_straps.tcl
 set spine_pin_span 80.0
 
 # scan
