@@ -21,7 +21,8 @@ help:
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: lock bench-source bench-top early-source early-top layout-gate-source layout-gate-top ci signoff signoff-source signoff-top
+.PHONY: lock bench-source bench-top early-source early-top layout-gate-source layout-gate-top ci signoff signoff-source signoff-top \
+  check-ci-top-floorplan
 
 lock:
 	$(SIGNOFF) lock
@@ -49,10 +50,14 @@ layout-gate-top: final-top
 	$(SIGNOFF) run signoff/merida_pxb.toml --only $(LAYOUT_GATE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-gate/merida_pxb
 
 # continuous integration: the README's test command
-# The benches, the layout flow and the checks on each stage run side by side, each as soon as
-# its stage is built, so that CI stays near half an hour.
-CI_CHECKS := bench-source bench-top early-source early-top check-floorplan-source prove-source prove-top \
-  layout-gate-source layout-gate-top
+# The partition's layout is the longest chain, so it starts first with its eight threads, and the
+# benches, the early runs and the checks on each stage run beside it as soon as their stage is built.
+CI_CHECKS := layout-gate-source bench-source bench-top early-source check-floorplan-source prove-source \
+  early-top check-ci-top-floorplan prove-top layout-gate-top
+
+check-ci-top-floorplan: floorplan-top
+	$(MAKE) check-top-floorplan TOP_FLOORPLAN_DEF=$(TOP_BUILD)/floorplan/merida_pxb.def \
+	  TOP_FLOORPLAN_LEF=$(PARTITION_LEF)
 
 ci: lock
 	$(MAKE) -j 8 --output-sync=target $(CI_CHECKS)
@@ -81,4 +86,4 @@ signoff-top: final-top signoff-source
 	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff: signoff-top
-	$(MAKE) check-scan check-xprop check-flat-timing check-vt check-ir check-top-drop
+	$(MAKE) check-scan check-xprop check-flat-timing check-vt check-ir check-top-drop check-top-floorplan

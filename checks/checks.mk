@@ -3,7 +3,7 @@
 CHECKS_BUILD  := $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_TARGETS := check-scan check-scan-source check-scan-top check-xprop check-flat-timing check-vt \
-  check-ir check-top-drop prove-source prove-top check-netlists
+  check-ir check-top-drop prove-source prove-top check-netlists check-top-floorplan
 .PHONY: $(CHECK_TARGETS) check-force drop-pin-pieces
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
@@ -179,3 +179,14 @@ drop-pin-pieces:
 	python3 checks/pin_pieces.py $(PARTITION_LEF) $(PIECES_BUILD)/pxb_source.lef 10.8
 	$(SIGNOFF) run signoff/merida_pxb.toml --only ir -D partition_lef=$(PIECES_BUILD)/pxb_source.lef \
 	  -j $(SIGNOFF_JOBS) --out $(PIECES_BUILD)/signoff
+
+# The top's outline against the specification's limits, and the partition's supply-pin pieces
+# against the top's M6 to M7 via arrays, one array whole in each piece. TOP_FLOORPLAN_LEF names
+# another abstract, such as one cut at equal lengths (checks/pin_pieces.py), as a bad input.
+TOP_FLOORPLAN_DEF ?= $(call layout_def,merida_pxb)
+TOP_FLOORPLAN_LEF ?= $(CHECK_PARTITION_LEF)
+STRAP_PITCH = $(shell sed -n 's/^set top_strap_pitch //p' flow/common/supply_straps.tcl)
+
+check-top-floorplan:
+	@python3 checks/top_floorplan.py $(TOP_FLOORPLAN_DEF) $(TOP_FLOORPLAN_LEF) \
+	  signoff/merida_pxb.limits.toml signoff/pxb_source.limits.toml $(STRAP_PITCH)

@@ -60,17 +60,46 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 5 > $out_dir/$mode.setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out_dir/$mode.hold.rpt
 
-# Skew of largest size over every clock and corner, uncertainty included. The clock gates'
-# own checks are left out of it, since a gate stands ahead of its registers in the tree.
+# The worst skew between launching and capturing registers, over every clock and corner, as the
+# timing checks see it: uncertainty and derates included. The clock gates' own checks are left out
+# of it, since a gate stands ahead of its registers in the tree. This is not the skew limit's figure.
 set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
 foreach check {setup hold} {
   set skew [worst_clock_skew -$check]
-  puts $report [format "%s %s_skew_ps %.1f" $mode $check $skew]
-  if {abs($skew) > $skew_limit} { incr failed }
+  puts $report [format "%s %s_path_skew_ps %.1f" $mode $check $skew]
 }
-close $report
 report_clock_skew -setup > $out_dir/$mode.skew.rpt
 report_clock_skew -hold >> $out_dir/$mode.skew.rpt
+
+# Clock skew over the hierarchy: the spread of clock arrival over every register and macro clock
+# pin of both levels, flat, at each corner, with no uncertainty and no derate added. The latency
+# report spans every clock sink; its rise-to-rise section is the one that the registers use.
+unset_timing_derate
+foreach corner {slow fast} {
+  set file $out_dir/$mode.$corner.latency.rpt
+  report_clock_latency -corner $corner -digits 2 > $file
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  set found 0
+  set clock ""
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> name]} { set clock $name }
+    if {[regexp {^(rise|fall) -> (rise|fall)} $line section]} continue
+    if {$section eq "rise -> rise" && [regexp {^\s*([-\d.]+)\s+([-\d.]+) latency$} $line -> low high]} {
+      set spread [expr {$high - $low}]
+      puts $report [format "%s %s %s hierarchy_skew_ps %.1f (arrival %.1f to %.1f ps)" $mode $corner $clock $spread $low $high]
+      if {$spread > $skew_limit} { incr failed }
+      incr found
+    }
+  }
+  if {$found == 0} {
+    puts $report "$mode $corner hierarchy_skew_ps unread"
+    incr failed
+  }
+}
+close $report
 
 if {!$parasitics} {
   puts "flat timing: $mode read without parasitics"

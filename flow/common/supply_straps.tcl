@@ -4,7 +4,8 @@
 # Each pair is a VSS strap and, one width and one spacing east of it, a VDD strap. The pairs repeat
 # at top_strap_pitch, and the partitions' origins stand a whole number of pitches apart
 # (157.68 um = 15 pitches), so that every placement, mirrored rows included, sees its crossings at
-# the same places of its own outline.
+# the same places of its own outline, to within the half track that snapping to the routing grid
+# moves a strap.
 set top_strap_width 0.544
 set top_strap_spacing 0.544
 set top_strap_pitch 10.512
