@@ -4,8 +4,9 @@
 Fails (exit 1) when:
 - the die's area or its width over height lies outside the specification's limits (read from the
   two levels' limits files), or the partition's outline exceeds its area limit;
-- a channel between two partitions of a row is wider than the plan's 10 um, or the partitions'
-  origins do not stand a whole number of M7 strap pitches apart;
+- a partition lies outside the die, a channel between two partitions of a row, a die end or an
+  edge strip is wider than 10 um, or the partitions' origins do not stand a whole number of M7
+  strap pitches apart;
 - a supply-pin piece of any placed partition holds no M6-to-M7 via array of its rail, or two,
   or an array does not lie whole inside one piece.
 
@@ -117,10 +118,20 @@ if part_w * part_h > part_area['max']:
 notes.append(f"die {die_w:.3f} x {die_h:.3f} um, {area:.0f} um2, aspect {aspect:.4f}; "
              f"partition {part_w:.3f} x {part_h:.3f} um, {part_w * part_h:.0f} um2")
 
-# rows: channels and origins on the strap pitch
+# rows: containment, die ends and edge strips, channels and origins on the strap pitch
 rows = {}
 for name, (px, py, orient) in placed.items():
     rows.setdefault(round(py, 3), []).append((px, name))
+    if px < x0 or py < y0 or px + part_w > x1 + 1e-6 or py + part_h > y1 + 1e-6:
+        fail(f"{name} at ({px:.3f}, {py:.3f}) does not lie inside the die")
+margins = [('west end', min(px for px, _, _ in placed.values()) - x0),
+           ('east end', x1 - max(px for px, _, _ in placed.values()) - part_w),
+           ('south edge strip', min(py for _, py, _ in placed.values()) - y0),
+           ('north edge strip', y1 - max(py for _, py, _ in placed.values()) - part_h)]
+for label, width in margins:
+    if width > 10.0 + 1e-6:
+        fail(f"{label} of {width:.3f} um, over 10 um")
+notes.append(", ".join(f"{label} {width:.3f} um" for label, width in margins))
 for py, row in sorted(rows.items()):
     row.sort()
     for (ax, a), (bx, b) in zip(row, row[1:]):

@@ -76,7 +76,7 @@ irgrid-top: floorplan-top
 place-top: floorplan-top
 	$(call run_stage,$(TOP_BUILD)/place,\
 	  $(TOP_BUILD)/floorplan/merida_pxb.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(TOP_VIEWS) \
-	    flow/merida_pxb/place.tcl flow/merida_pxb/scan_stitch.tcl,\
+	    flow/merida_pxb/place.tcl flow/merida_pxb/scan_stitch.tcl flow/merida_pxb/spine_straps.tcl,\
 	  VT=$(TOP_VT) DONT_USE=$(LAYOUT_DONT_USE),\
 	  $(TOP_BUILD)/place/merida_pxb.odb $(TOP_BUILD)/place/merida_pxb.def,\
 	  $(top_env) STAGE_DIR=$(TOP_BUILD)/place START_DB=$(TOP_BUILD)/floorplan/merida_pxb.odb \

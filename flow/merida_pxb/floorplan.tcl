@@ -10,13 +10,20 @@ proc snap {value grid} { expr {round(ceil($value / $grid - 1e-6)) * $grid} }
 set partition [[ord::get_db] findMaster pxb_source]
 set partition_width [expr {[$partition getWidth] / double($units)}]
 set partition_height [expr {[$partition getHeight] / double($units)}]
-set die_width [snap [expr {3 * $partition_width + 4 * $partition_channel}] 0.432]
-set die_height [expr {round($die_width / $die_aspect / 0.27) * 0.27}]
 # the partitions' origins: a whole number of M7 pitches apart, on the placement grid
 set column_pitch [expr {ceil(($partition_width + $partition_channel) / $top_strap_pitch) * $top_strap_pitch}]
 set first_column [expr {floor($partition_channel / 0.432) * 0.432}]
 if {abs($column_pitch / 0.432 - round($column_pitch / 0.432)) > 1e-6} {
   error "floorplan: the column pitch of $column_pitch um is off the 0.432 um placement grid"
+}
+set die_width [snap [expr {$first_column + 2 * $column_pitch + $partition_width + $partition_channel}] 0.432]
+set die_height [expr {round($die_width / $die_aspect / 0.27) * 0.27}]
+
+# Channels, die ends and edge strips are plain channels, at most 10 um wide.
+set east_end [expr {$die_width - $first_column - 2 * $column_pitch - $partition_width}]
+foreach {name width} [list channel [expr {$column_pitch - $partition_width}] "west end" $first_column \
+    "east end" $east_end "edge strip" $edge_strip] {
+  if {$width > 10.0 || $width < 0} { error [format "floorplan: %s of %.3f um, outside 0 to 10 um" $name $width] }
 }
 set core_margin 1.08
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \

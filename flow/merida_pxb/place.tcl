@@ -107,6 +107,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+source flow/merida_pxb/spine_straps.tcl
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \

@@ -36,6 +36,8 @@ set m8_spacing 1.04
 set m8_pitch 5.28
 # the M7 pairs, shared with the partition's abstract
 source flow/common/supply_straps.tcl
+# a spine column whose cells take more than this times the spine's mean area gets a pair midway
+set spine_strap_ratio 1.5
 
 # scan: the top's own segment of each chain, after the last partition; the synchronizers and
 # the test access port stay out
