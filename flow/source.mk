@@ -28,6 +28,11 @@ source_env = DESIGN=pxb_source LEVEL_SETTINGS=flow/pxb_source/settings.tcl \
 
 .PHONY: views-source synth-source floorplan-source place-source cts-source route-source eco-source \
   final-source abstract-source picture-source check-floorplan-source
+# The partition keeps its own thread count when the top's stages or the checks call for it, since
+# the count enters every stage's digest and the layouts depend on it.
+SOURCE_THREADS := $(THREADS)
+views-source synth-source floorplan-source place-source cts-source route-source eco-source final-source \
+  abstract-source picture-source check-floorplan-source: THREADS = $(SOURCE_THREADS)
 
 synth-source: views-source $(SOURCE_RTL) tools/synth.tcl $(SOURCE_SDC_FILES)
 	$(call run_stage,$(SOURCE_BUILD)/synth,\
