@@ -31,5 +31,9 @@ draw = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THRE
 # $(call simulate,FILELIST,TOP,SEED,LOG)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
+# $(call simulate_netlist,FILELIST,TOP,SEED,LOG): as simulate, for a netlist, with the build held to
+# THREADS, the kit's flops started at random from SEED and every other register at 0
+simulate_netlist = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --build-threads $(THREADS) -initreg random:$(3) --x-initial 0 > $(4) 2>&1
+
 # $(call prove,JOB,LOG): equivalence of a netlist with its reference, by job file
 prove = $(EQCHECK) --config $(1) > $(2) 2>&1

@@ -20,3 +20,9 @@ proc finish_routing {} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# plain timing, without the margins that the stages keep for sign-off, for views that others add
+# their own margins to
+proc plain_timing {} {
+  set_signoff_aim -off
+}
