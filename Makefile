@@ -86,4 +86,5 @@ signoff-top: final-top signoff-source
 	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff: signoff-top
-	$(MAKE) check-scan check-xprop check-flat-timing check-vt check-ir check-top-drop check-top-floorplan
+	$(MAKE) check-scan check-xprop check-flat-timing check-vt check-ir check-top-drop check-top-floorplan \
+	  check-bist-netlist

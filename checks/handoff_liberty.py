@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Compare a partition's Liberty view with the timing of its routed layout.
 
-usage: handoff_liberty.py LIBERTY CELL TIMING LIMIT_PS
+usage: handoff_liberty.py LIBERTY CELL TIMING LIMIT_PS LATE_DERATE EARLY_DERATE
 
 TIMING holds the lines that checks/handoff_timing.tcl writes (port, figure, edge, ps). Each figure is
 compared with the first entry of the view's table for the same port and edge, which stands for an
 ideal clock, zero input slew and no load: setup and hold constraints against clk, and the late and
-early clock-to-output delays.
+early clock-to-output delays. The reader of the view derates its delays as those of any cell, and
+not its constraints, so the delays are compared after the derates given.
 """
 import re
 import sys
@@ -116,9 +117,10 @@ def view_figures(root, cell_name):
     return figures
 
 
-def main(liberty_path, cell_name, timing_path, limit):
+def main(liberty_path, cell_name, timing_path, limit, derates):
     with open(liberty_path) as liberty:
         view = view_figures(parse(liberty.read()), cell_name)
+    view = {key: value * derates.get(key[1], 1.0) for key, value in view.items()}
     measured = {}
     with open(timing_path) as timing:
         for number, line in enumerate(timing, 1):
@@ -145,7 +147,8 @@ def main(liberty_path, cell_name, timing_path, limit):
         if key[0] in ports and key not in measured:
             faults.append(f"{' '.join(key)}: {view[key]:.2f} ps in the view, no path in the layout")
 
-    print(f"handoff liberty: {len(measured)} figures of {len(ports)} ports, limit {limit:g} ps")
+    print(f"handoff liberty: {len(measured)} figures of {len(ports)} ports, limit {limit:g} ps,"
+          f" delays derated by {derates['late']:g} and {derates['early']:g}")
     for figure in ("setup", "hold", "late", "early"):
         if figure in worst:
             difference, key = worst[figure]
@@ -160,10 +163,11 @@ def main(liberty_path, cell_name, timing_path, limit):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 7:
         sys.exit(__doc__)
     try:
-        status = main(sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4]))
+        status = main(sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4]),
+                      {"late": float(sys.argv[5]), "early": float(sys.argv[6])})
     except (OSError, ValueError) as error:
         sys.exit(f"handoff liberty: FAIL, {error}")
     sys.exit(status)

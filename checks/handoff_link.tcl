@@ -1,5 +1,4 @@
-# The top's final netlist linked on the partition's hand-off LEF and Liberty, as the chip's own flow
-# will read them. Exits 1 on an unresolved cell or pin, or where the two views of the partition disagree.
+# the top's final netlist linked on the partition's hand-off LEF and Liberty
 set top $::env(LINK_TOP)
 set partition $::env(LINK_PARTITION)
 set failures {}

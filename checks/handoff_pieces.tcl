@@ -1,5 +1,4 @@
-# The partition's LEF gives each supply strap as abutting pieces, each holding exactly one crossing
-# of the top's M7 strap of the same rail, so that every M6-to-M7 via array lies inside one piece.
+# the partition's supply pins as abutting pieces, each holding one whole crossing of the top's M7 strap
 source $::env(LEVEL_SETTINGS)
 set partition $::env(PIECES_PARTITION)
 set failures {}

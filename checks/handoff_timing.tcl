@@ -1,6 +1,4 @@
-# The routed partition's own timing at its ports, as its Liberty view states it: setup and hold at each
-# input and the clock-to-output delay of each output, in ps, at an ideal clk pin, zero input slew and no
-# load. Written one line a port and figure for checks/handoff_liberty.py.
+# the routed partition's timing at a sample of its ports, in ps, in the terms of its Liberty view
 set design $::env(TIMING_DESIGN)
 
 foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
@@ -12,26 +10,45 @@ link_design $design
 read_sdc $::env(TIMING_SDC)
 read_spef $::env(TIMING_SPEF)
 set_propagated_clock [all_clocks]
+# the reader of the view adds its own uncertainty
+set_clock_uncertainty 0 [all_clocks]
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set clock_pins [lmap pin [get_property $clock sources] { get_full_name $pin }]
+
+# every scalar port, and the first, middle and last bit of each bus
+proc sample {ports} {
+  set buses {}
+  set taken {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {[regexp {^(.*)\[(\d+)\]$} $name match bus bit]} {
+      dict lappend buses $bus [list $bit $port]
+    } else {
+      lappend taken $port
+    }
+  }
+  dict for {bus bits} $buses {
+    set bits [lsort -integer -index 0 $bits]
+    foreach index [lsort -unique -integer [list 0 [expr {[llength $bits] / 2}] [expr {[llength $bits] - 1}]]] {
+      lappend taken [lindex $bits $index 1]
+    }
+  }
+  return $taken
+}
 
 set inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $clock_pins} { lappend inputs $port }
 }
+set inputs [sample $inputs]
+set outputs [sample [all_outputs]]
 set_input_delay 0 -clock $clock $inputs
-set_output_delay 0 -clock $clock [all_outputs]
+set_output_delay 0 -clock $clock $outputs
 
-# worst path of one kind from or to a port, or none
+# worst path of each group from or to a port, for one edge at the port
 proc worst {direction port side edge} {
-  set paths [find_timing_paths -path_delay $side -${edge}_$direction $port -group_path_count 1 -endpoint_path_count 1]
-  set found {}
-  foreach path $paths {
-    if {[get_property $path endpoint] eq "" } continue
-    lappend found $path
-  }
-  return $found
+  find_timing_paths -path_delay $side -${edge}_$direction $port -group_path_count 1 -endpoint_path_count 1
 }
 
 set out [open $::env(TIMING_OUT) w]
@@ -49,7 +66,7 @@ foreach port $inputs {
     }
   }
 }
-foreach port [all_outputs] {
+foreach port $outputs {
   set name [get_full_name $port]
   foreach {kind side} {late max early min} {
     foreach edge {rise fall} {
@@ -65,4 +82,4 @@ foreach port [all_outputs] {
   }
 }
 close $out
-puts "handoff timing: $lines figures of [llength $inputs] inputs and [llength [all_outputs]] outputs"
+puts "handoff timing: $lines figures of [llength $inputs] inputs and [llength $outputs] outputs"

@@ -1,26 +1,48 @@
-# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, parasitics and one
-# flat SDC for each mode, gathered under build/handoff
+# hand-off views of both levels from the final databases that make signoff checked, one folder a
+# level under build/handoff, checked once gathered
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift bist
+HANDOFF_CORNERS := slow typical fast
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
 
 .PHONY: handoff handoff-source handoff-top abstract-top
 
+# $(call handoff_files,LEVEL): what a level's folder delivers
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1).spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) \
+  signoff.json SHA256SUMS)
+
+# $(call gather,LEVEL,FINAL_DIR,VIEWS_DIR,ENV)
+# The extraction has one RC corner, so its one SPEF serves every corner. The sign-off's report goes
+# with the views, since it records the digests of the layout and views that it checked.
+define gather
+cp $(2)/$(1).gds $(2)/$(1).v $(2)/$(1).spef $(3)/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/ && \
+cp $(SIGNOFF_REPORTS)/$(1)/report.json $(HANDOFF)/$(1)/signoff.json && \
+$(foreach mode,$(HANDOFF_MODES),\
+  $(4) START_DB=$(2)/$(1).odb SPEF=$(2)/$(1).spef MODE=$(mode) MODE_SDC=constraints/$(1)/$(mode).sdc \
+    HANDOFF_DIR=$(HANDOFF)/$(1) $(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF)/$(1)/sdc_$(mode).log) && ) \
+( cd $(HANDOFF)/$(1) && sha256sum $(notdir $(filter-out %/SHA256SUMS,$(call handoff_files,$(1)))) > SHA256SUMS )
+endef
+
 handoff: handoff-source handoff-top
+	$(call run_stage,$(HANDOFF_CHECK_BUILD),\
+	  $(call handoff_files,pxb_source) $(call handoff_files,merida_pxb) $(HANDOFF_CHECK_FILES),\
+	  CORNERS=$(HANDOFF_TIMING_CORNERS) LIMIT=$(HANDOFF_TIMING_LIMIT_PS) DERATES=$(HANDOFF_VIEW_DERATES),\
+	  $(HANDOFF_CHECK_BUILD)/passed,\
+	  $(MAKE) --no-print-directory -k check-handoff HANDOFF_CHECK_DIR=$(HANDOFF))
 
 handoff-source: abstract-source
 	$(call run_stage,$(HANDOFF)/pxb_source,\
 	  $(SOURCE_FINAL)/pxb_source.odb $(SOURCE_FINAL)/pxb_source.spef $(SOURCE_FINAL)/pxb_source.v \
-	    $(SOURCE_FINAL)/pxb_source.gds $(SOURCE_VIEWS)/pxb_source.lef $(wildcard $(SOURCE_VIEWS)/*.lib) \
-	    $(SOURCE_SDC_FILES) flow/common/handoff_sdc.tcl,\
+	    $(SOURCE_FINAL)/pxb_source.gds $(SOURCE_VIEWS)/pxb_source.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(SOURCE_VIEWS)/pxb_source_$(corner).lib) \
+	    $(SIGNOFF_REPORTS)/pxb_source/report.json $(SOURCE_SDC_FILES) flow/pxb_source/settings.tcl \
+	    flow/common/handoff_sdc.tcl,\
 	  VT=$(SOURCE_VT),\
-	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/pxb_source/pxb_source_$(mode).sdc),\
-	  cp $(SOURCE_FINAL)/pxb_source.gds $(SOURCE_FINAL)/pxb_source.v $(SOURCE_FINAL)/pxb_source.spef \
-	    $(SOURCE_VIEWS)/pxb_source.lef $(SOURCE_VIEWS)/pxb_source_*.lib $(HANDOFF)/pxb_source/ && \
-	  $(foreach mode,$(HANDOFF_MODES),\
-	    $(source_env) START_DB=$(SOURCE_FINAL)/pxb_source.odb SPEF=$(SOURCE_FINAL)/pxb_source.spef MODE=$(mode) \
-	      MODE_SDC=constraints/pxb_source/$(mode).sdc HANDOFF_DIR=$(HANDOFF)/pxb_source \
-	      $(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF)/pxb_source/sdc_$(mode).log) && ) true)
+	  $(call handoff_files,pxb_source),\
+	  $(call gather,pxb_source,$(SOURCE_FINAL),$(SOURCE_VIEWS),$(source_env)))
 
 # The top's own views, one corner a session, on the partition's view of the same corner.
 TOP_ABSTRACT = $(TOP_BUILD)/abstract
@@ -30,7 +52,7 @@ top_view_env = $(top_env) STAGE_DIR=$(TOP_ABSTRACT) START_DB=$(TOP_BUILD)/final/
 abstract-top: final-top
 	$(call run_stage,$(TOP_ABSTRACT),\
 	  $(TOP_BUILD)/final/merida_pxb.odb $(TOP_BUILD)/final/merida_pxb.spef $(TOP_SDC_FILES) \
-	    $(wildcard $(PARTITION_VIEWS)/*.lib) flow/merida_pxb/settings.tcl flow/common/abstract.tcl,\
+	    $(wildcard $(PARTITION_VIEWS)/*.lib) flow/merida_pxb/settings.tcl flow/common/abstract.tcl $(LAYOUT_HOOKS),\
 	  VT=$(TOP_VT),\
 	  $(TOP_ABSTRACT)/merida_pxb.lef $(TOP_ABSTRACT)/merida_pxb_slow.lib \
 	    $(TOP_ABSTRACT)/merida_pxb_typical.lib $(TOP_ABSTRACT)/merida_pxb_fast.lib,\
@@ -42,13 +64,10 @@ abstract-top: final-top
 handoff-top: abstract-top
 	$(call run_stage,$(HANDOFF)/merida_pxb,\
 	  $(TOP_BUILD)/final/merida_pxb.odb $(TOP_BUILD)/final/merida_pxb.spef $(TOP_BUILD)/final/merida_pxb.v \
-	    $(TOP_BUILD)/final/merida_pxb.gds $(TOP_ABSTRACT)/merida_pxb.lef $(wildcard $(TOP_ABSTRACT)/*.lib) \
-	    $(TOP_SDC_FILES) flow/common/handoff_sdc.tcl,\
+	    $(TOP_BUILD)/final/merida_pxb.gds $(TOP_ABSTRACT)/merida_pxb.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ABSTRACT)/merida_pxb_$(corner).lib) \
+	    $(SIGNOFF_REPORTS)/merida_pxb/report.json $(TOP_SDC_FILES) flow/merida_pxb/settings.tcl \
+	    flow/common/handoff_sdc.tcl,\
 	  VT=$(TOP_VT),\
-	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/merida_pxb/merida_pxb_$(mode).sdc),\
-	  cp $(TOP_BUILD)/final/merida_pxb.gds $(TOP_BUILD)/final/merida_pxb.v $(TOP_BUILD)/final/merida_pxb.spef \
-	    $(TOP_ABSTRACT)/merida_pxb.lef $(TOP_ABSTRACT)/merida_pxb_*.lib $(HANDOFF)/merida_pxb/ && \
-	  $(foreach mode,$(HANDOFF_MODES),\
-	    $(top_env) START_DB=$(TOP_BUILD)/final/merida_pxb.odb SPEF=$(TOP_BUILD)/final/merida_pxb.spef MODE=$(mode) \
-	      MODE_SDC=constraints/merida_pxb/$(mode).sdc HANDOFF_DIR=$(HANDOFF)/merida_pxb \
-	      $(call layout,flow/common/handoff_sdc.tcl,$(HANDOFF)/merida_pxb/sdc_$(mode).log) && ) true)
+	  $(call handoff_files,merida_pxb),\
+	  $(call gather,merida_pxb,$(TOP_BUILD)/final,$(TOP_ABSTRACT),$(top_env)))

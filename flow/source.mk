@@ -138,7 +138,7 @@ abstract-source: final-source
 	$(call run_stage,$(SOURCE_VIEWS),\
 	  $(SOURCE_FINAL)/pxb_source.odb $(SOURCE_FINAL)/pxb_source.spef $(SOURCE_SDC_FILES) \
 	    flow/pxb_source/settings.tcl flow/common/abstract.tcl flow/common/supply_pieces.tcl \
-	    flow/common/supply_straps.tcl,\
+	    flow/common/supply_straps.tcl $(LAYOUT_HOOKS),\
 	  VT=$(SOURCE_VT),\
 	  $(SOURCE_VIEWS)/pxb_source.lef $(SOURCE_VIEWS)/pxb_source_slow.lib \
 	    $(SOURCE_VIEWS)/pxb_source_typical.lib $(SOURCE_VIEWS)/pxb_source_fast.lib,\

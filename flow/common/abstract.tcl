@@ -1,6 +1,7 @@
 # One corner a session: with several corners loaded, every view would take the slow corner's
 # clock-to-output and hide hold misses at the top.
 source $::env(LEVEL_SETTINGS)
+source $::env(LAYOUT_HOOKS)
 set design $::env(DESIGN)
 set stage_dir $::env(STAGE_DIR)
 set corner $::env(VIEW_CORNER)
@@ -14,6 +15,10 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+
+# The final database keeps the margins that the stages hold for sign-off, and the top's timing adds
+# its own derates to every arc of the views, so the views are written from plain timing.
+plain_timing
 
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
