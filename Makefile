@@ -22,7 +22,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: lock bench-source bench-top early-source early-top layout-gate-source layout-gate-top ci signoff signoff-source signoff-top \
-  check-ci-top-floorplan
+  check-ci-top-floorplan check-ci-bist
 
 lock:
 	$(SIGNOFF) lock
@@ -53,11 +53,16 @@ layout-gate-top: final-top
 # The partition's layout is the longest chain, so it starts first with its eight threads, and the
 # benches, the early runs and the checks on each stage run beside it as soon as their stage is built.
 CI_CHECKS := layout-gate-source bench-source bench-top early-source check-floorplan-source prove-source \
-  early-top check-ci-top-floorplan prove-top layout-gate-top
+  early-top check-ci-top-floorplan prove-top layout-gate-top check-ci-bist
 
 check-ci-top-floorplan: floorplan-top
 	$(MAKE) check-top-floorplan TOP_FLOORPLAN_DEF=$(TOP_BUILD)/floorplan/merida_pxb.def \
 	  TOP_FLOORPLAN_LEF=$(PARTITION_LEF)
+
+# the memory BIST on the routed netlists of both levels, clean and with a macro fault
+check-ci-bist: final-top
+	$(MAKE) check-netlists
+	$(MAKE) check-bist-netlist
 
 ci: lock
 	$(MAKE) -j 8 --output-sync=target $(CI_CHECKS)

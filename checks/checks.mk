@@ -4,7 +4,7 @@ CHECKS_BUILD  := $(BUILD)/checks
 CHECK_THREADS := 2
 CHECK_TARGETS := check-scan check-scan-source check-scan-top check-xprop check-flat-timing check-vt \
   check-ir check-top-drop prove-source prove-top check-netlists check-top-floorplan
-.PHONY: $(CHECK_TARGETS) check-force drop-pin-pieces
+.PHONY: $(CHECK_TARGETS) check-force
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
 # A level's layout is its final DEF once the flow writes one, and the placed DEF until then.
@@ -169,20 +169,9 @@ check-top-drop:
 	  grep -E "^(power:|VDD:|VSS:|TOP DROP)" $(DROP_BUILD)/top_drop.log || echo "TOP DROP FAIL: no result in $(DROP_BUILD)/top_drop.log"; \
 	  grep -q "^TOP DROP PASS" $(DROP_BUILD)/top_drop.log && exit $$status || exit 1
 
-# The sign-off's drop check on the same top layout, with the partition's abstract cut into pieces of
-# supply pin one M7 pitch (10.8 um) long. The metal is unchanged, and the sign-off then draws each
-# partition's current at the middle of each piece. It needs the partition's whole sign-off run first,
-# for its power, and leaves the layout and the flow's own abstract as they are.
-PIECES_BUILD := $(BUILD)/experiments/pin_pieces
-drop-pin-pieces:
-	@mkdir -p $(PIECES_BUILD)
-	python3 checks/pin_pieces.py $(PARTITION_LEF) $(PIECES_BUILD)/pxb_source.lef 10.8
-	$(SIGNOFF) run signoff/merida_pxb.toml --only ir -D partition_lef=$(PIECES_BUILD)/pxb_source.lef \
-	  -j $(SIGNOFF_JOBS) --out $(PIECES_BUILD)/signoff
-
 # The top's outline against the specification's limits, and the partition's supply-pin pieces
 # against the top's M6 to M7 via arrays, one array whole in each piece. TOP_FLOORPLAN_LEF names
-# another abstract, such as one cut at equal lengths (checks/pin_pieces.py), as a bad input.
+# another abstract, such as the one of whole straps that the flow wrote before, as a bad input.
 TOP_FLOORPLAN_DEF ?= $(call layout_def,merida_pxb)
 TOP_FLOORPLAN_LEF ?= $(CHECK_PARTITION_LEF)
 STRAP_PITCH = $(shell sed -n 's/^set top_strap_pitch //p' flow/common/supply_straps.tcl)

@@ -5,7 +5,7 @@ design = "designs/merida_pxb.json"
 # top's flow writes from the partition's clock tree stage.
 [vars]
 partition_views = "build/pxb_source/abstract"
-# -D partition_lef=... takes another abstract of the same layout (make drop-pin-pieces)
+# -D partition_lef=... takes another abstract of the same layout
 partition_lef = "build/pxb_source/abstract/pxb_source.lef"
 
 [[mode]]
