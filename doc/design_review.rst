@@ -203,6 +203,95 @@ most cases together as well.
      - ``+test=parity``: one flipped bit in each of two bytes of one
        quarter
 
+The 2:1 outline
+---------------
+
+The outline was changed to the specification's 2:1 rectangle at most
+119,000 um2. Before the layout work, its derivation (the floorplan
+description, section Outline) was read against the requirements and the
+specification by a reader who had no part in the layout, in the same way, with
+a failing case for each finding.
+
+.. list-table:: Review cases of the outline
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-18
+     - serious
+     - The new outline had been built only to global route, where it read
+       -63.6 ps of setup and 160 overflowing edges against -40.8 ps and 79
+       for the layout of the 244.62 um tall die, which closed at only +3.7 ps.
+       The measured column of the floorplan description mixed figures of
+       both layouts.
+     - The outline was taken through detailed route, the last repair and the
+       whole sign-off, and every measured figure now comes from that run.
+     - run record "merida_pxb: a 2:1 outline", README targets table
+   * - DR-19
+     - moderate
+     - The spine cut subtracted the tracks of M6 straps that the top does
+       not have, and left out the via stacks under each M7 strap, which take
+       about two M4 and two to three M6 tracks at every other rail. Under a
+       strap only 12.5 to 13.4 wires per um fit, so the count alone does not
+       show that the 895 wires pass.
+     - The section Spine gives the cut with the stacks and rests the claim on
+       the measured global and detailed route of the 59.4 um spine.
+     - global route congestion map, routing check of the sign-off
+   * - DR-20
+     - moderate
+     - The 66% starting utilization was taken from the depth-7 synthesis
+       (8,137 um2). The current netlist is 8,372 um2, 67.8% of the 12,340 um2
+       core, and no core within the 12,720 um2 limit brings it to 66%.
+     - The partition and its outline are unchanged. The floorplan
+       description gives the measured 67.8% beside the plan's 66%, and no
+       cell area was removed to reach the plan's figure.
+     - floorplan description, section Outline
+   * - DR-21
+     - moderate
+     - The grid-only drop analysis ran at the early estimate of 1.3 W/mm2,
+       3.6 times below the measured 537 mW. Scaled to that power it would read
+       about 2.0% on VDD and 2.25% on VSS, so it does not prove the straps.
+     - The description no longer claims that it does. The grid is held to its
+       share by the sign-off's drop check at the measured power.
+     - the sign-off's drop check
+   * - DR-22
+     - minor
+     - The die width came from three partitions and four 8 um margins, while
+       the columns stood on the M7 pitch. A partition four sites wider would
+       have put the east column 12.6 um outside the die.
+     - The width is now the first column, two column pitches, one partition
+       and the east end. The floorplan stage stops on a channel, die end or
+       edge strip over 10 um, and the outline check fails on a partition
+       outside the die.
+     - ``make check-top-floorplan``
+   * - DR-23
+     - minor
+     - Figures of the planned 510 x 255 um die (bump grid, virus current)
+       stood beside the new outline, and the edge strips were given as 6.21
+       um where the layout has 6.216 um and 6.204 um.
+     - The figures were taken from the new floorplan.
+     - floorplan description
+   * - DR-24
+     - minor
+     - The partitions are chained 0, 1, 2, 5, 4, 3, so the south row's scan
+       hops run 214 to 307 um along the spine edge. The description said that
+       the chains run along each row.
+     - The description lists the hops, which are counted among the spine's
+       control wires.
+     - floorplan description, section Partitions
+
+The review found the following sound: the outline's limits and arithmetic,
+the column pitch of 15 M7 pitches as the least that fits a partition, the wire
+count of the spine buses (about 800), the edge strips for 149 geometry pins a
+partition, the origins on the 0.432 um grid in both rows, the supply-pin
+pieces (14 crossings on each of 20 straps a rail, 5.05 um left at each end, a
+snapped pair at most 24 nm off its place), the split of the drop budget, the
+bump array and the clock pins.
+
 Found sound
 -----------
 

@@ -7,12 +7,17 @@ middle of the die. There the flit buses meet in a spine that runs east to
 west, with the arbiter and the crossbar at its centre. The rasterizer outputs
 leave at the east end of the spine and the link outputs at the west end.
 
-Every figure in this description is planned, and the measured column gives
-what the final layouts of commit "Top: the V6 arrays of the grid's stacks at
-the kit's cut pitch" came to.
+The plan's figures stand beside the measured ones. The measured column gives
+what the layouts built by ``make signoff`` at the commit named in the README
+came to.
 
 Outline
 -------
+
+The specification's outline is a 2:1 rectangle of at most 119,000 um2, with
+partitions of at most 12,720 um2 that start at 66% utilization, and plain
+channels of at most 10 um. The outline is derived below from the partition's
+measured area, the spine cut and the channels.
 
 .. list-table::
    :header-rows: 1
@@ -25,34 +30,78 @@ Outline
      - 35,567 synthesized, 46,361 placed with scan, tree and repair buffers
    * - partition outline
      - 159 x 89 um
-     - 149.47 x 84.24 um (core 148.39 x 83.16 um)
+     - 149.472 x 84.24 um (12,592 um2), core 148.392 x 83.16 um
    * - partition utilization
      - 66%
-     - 66% synthesized, 77% with scan flops and taps, 85% routed
-   * - spine height
-     - 60 um
-     - 59.9 um
+     - 67.8% synthesized (8,372 um2 on a 12,340 um2 core), 77% with scan
+       flops and taps, 85% routed
    * - channels between partitions
      - 8 um
-     - 8.2 um
+     - 8.208 um
+   * - die ends (west, east)
+     - 8 um
+     - 7.776 um, 8.208 um
    * - north and south edge strips
      - 8 um
-     - 8.1 um
+     - 6.204 um and 6.216 um
+   * - spine height
+     - 60 um
+     - 59.40 um
    * - die outline
      - 510 x 255 um
-     - 480.82 x 244.62 um (117,617 um2)
+     - 480.816 x 240.3 um (115,540 um2, width over height 2.0009)
 
-The partition holds 48,000 cells and eight macros: four ``fakeregfile_128x64``
-of 8.36 x 33.6 um for the vertex buffer and four ``fakeregfile_64x64`` of
-8.36 x 28.0 um for the tags. The macros take 2,060 um2 of the 14,150 um2 of a
-159 x 89 um outline. At 66% utilization the remaining 12,090 um2 holds about
-7,980 um2 of cells, for an average cell of about 0.17 um2. The outline is set
-again from the synthesized area at RTL freeze.
+The partition holds about 36,000 synthesized cells and eight macros: four
+``fakeregfile_128x64`` of 8.36 x 33.6 um for the vertex buffer and four
+``fakeregfile_64x64`` of 8.36 x 28.0 um for the tags. Its core is set from the
+synthesized area at 66% utilization, 2,748 sites by 308 rows (148.392 x 83.16
+um), with a 0.54 um margin all round. It was sized on the netlist of the RTL
+freeze (8,137 um2), and the current netlist fills it to 67.8%.
 
-The die is a 2:1 rectangle. Its width is three partitions and two channels,
-3 x 159 + 2 x 8 = 493 um, which leaves about 8.5 um at each end of a 510 um
-die. Its height is two partitions, the spine and two edge strips,
-2 x 89 + 60 + 2 x 8 = 254 um, rounded to 255 um.
+The die's width follows from the partitions. Three partitions stand in a row,
+and their origins stand 157.68 um apart, which is 15 pitches of the top's M7
+supply pairs (10.512 um) and 365 steps of the 0.432 um grid on which a
+partition's tracks line up with the top's. The channels are then 157.68 -
+149.472 = 8.208 um wide. With 7.776 um at the west end and 8.208 um at the east
+end, the width is 3 x 149.472 + 2 x 8.208 + 7.776 + 8.208 = 480.816 um.
+
+The height is half the width, rounded to whole rows of 0.27 um, so 890 rows or
+240.3 um. Two partitions take 168.48 um of it. The rest is shared by the spine
+and the two edge strips.
+
+.. list-table:: Height of the die
+   :header-rows: 1
+
+   * - part
+     - height
+   * - south edge strip
+     - 6.216 um
+   * - south partitions
+     - 84.24 um
+   * - spine
+     - 59.40 um
+   * - north partitions
+     - 84.24 um
+   * - north edge strip
+     - 6.204 um
+   * - die
+     - 240.3 um
+
+The edge strips hold only the geometry ports' input buffers and the wires that
+run straight from each port pin into its partition pin. In the last layout of
+the 244.62 um tall die their cells took 1.5% of the strips' area, so the strips
+give up the 4.3 um that the 2:1 outline takes from the height, and the spine
+keeps nearly all of its 60 um. The spine cut needs about 44 um (section Spine),
+so 15 um remain for the crossbar's local wiring, the clock trunk and the
+straps. A spine of 55.6 um, with the 4.3 um taken from it, was also routed
+globally. Both heights were first tried with the M7 pairs off the routing
+grid, and there the grid, not the height, decided the result (run record
+"merida_pxb: a 2:1 outline").
+
+A second way was set against this one: a partition reshaped to about 152.5 x
+82.7 um, with the spine kept at 60 um. With the partitions' origins on the M7
+pitch, that shape leaves channels of about 5 um, and it needs a new partition
+layout and sign-off. It was not built, since the strips alone give the height.
 
 Partitions
 ----------
@@ -94,8 +143,12 @@ typical view only.
    * - east
      - ``scan_out``
 
-Scan inputs and outputs on the west and east edges let the chains run from
-one partition to the next along each row.
+Scan inputs and outputs stand on the west and east edges, at the spine side.
+In the north row the chains run from one partition to the next along the row.
+The top chains the partitions in the order 0, 1, 2, 5, 4, 3, so in the south
+row each hop (2 to 5, 5 to 4 and 4 to 3) runs 214 to 307 um along the spine
+edge, 16 wires a hop. They are counted among the control wires of the spine
+cut.
 
 Spine
 -----
@@ -114,25 +167,32 @@ outputs westwards, five buses of about 165 wires each (flit, parity and
 sideband), 825 wires in all. About 70 more carry the enqueue pulses, grants,
 credits, scan, test and reset, for 895 wires.
 
-Only M4 and M6 run east to west in the spine. M3, M5 and M7 are vertical, and
-M2 serves the cells. M4 has 20.8 tracks per um and M6 15.6 tracks per um, so
-at 60% use the cut takes about 21.8 wires per um of spine height.
+M2, M4 and M6 run east to west in the spine, and M3, M5 and M7 north to
+south. M2 mostly serves the cells. The top has no M4 to M6 straps, but each M7
+supply strap reaches the rails of its net through a stack of vias at every
+other row, whose pads take about two M4 tracks and two to three M6 tracks per
+rail where the strap passes. M4 has 20.8 tracks per um and M6 15.6 tracks per
+um, so at 60% use an open cut takes about 21.8 wires per um of spine height,
+and fewer where it passes a strap.
 
 .. list-table:: Spine cut
    :header-rows: 1
 
    * - wires
-     - height needed
+     - height needed at 21.8 wires per um
    * - 825 flit bus wires
      - about 38 um
    * - 895 wires with the control wires
      - about 41 um
-   * - 895 wires, with the M6 tracks that the straps take
-     - about 44 um
 
-The remaining 16 um of the 60 um spine serve the local wiring of the
-crossbar, the clock trunk and the straps added at hot spots. The first
-top-level placement and global route check this figure in the congestion map.
+Under the via stacks of a strap, M4 and M6 keep about 13 and 7 to 8 free
+tracks per um, which at 60% use gives room for only 12.5 to 13.4 wires per um,
+so 895 wires would need about 70 um of spine there. The buses pass each strap
+column over a short length, and they change tracks around the stacks, so the
+cut is proven by the global and detailed route rather than by this count. The
+global route of the 59.4 um spine overflows on a few edges at the crossbar
+only, and the detailed route is clean (run record "merida_pxb: a 2:1
+outline").
 
 Layers
 ------
@@ -151,10 +211,10 @@ Layers
      - none
    * - M5, M6
      - both levels
-     - straps in each level, partition supply pins on M6
+     - straps in the partition, its supply pins on M6, none in the top
    * - M7
      - top only
-     - straps over the whole die
+     - straps over the whole die, and pairs over the spine's busiest columns
    * - M8, M9
      - none
      - straps over the whole die, bumps fed from M9
@@ -169,8 +229,8 @@ Power grid and bumps
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps in each
 level, and M7, M8 and M9 straps over the whole die. Bumps sit on a 50 um pitch
 over the whole outline, VDD and VSS alternating in a checkerboard, so that
-each rail has one bump per 5,000 um2. On a 510 x 255 um die that is a grid of
-about 10 by 5 bumps, 25 for each rail. Each bump is a 20 um pad, fed where the
+each rail has one bump per 5,000 um2. On the 480.816 x 240.3 um die that is a
+grid of 10 by 5 bumps, 25 for each rail. Each bump is a 20 um pad, fed where the
 M9 straps pass under it. The pitch of the M7 to M9 straps is set from this
 geometry, with several M9 straps of each rail under each of its pads.
 
@@ -201,18 +261,15 @@ between them.
      - 2.4%
      - at most 2.06% (the two levels' worst added)
 
-The virus power was estimated at about 1.3 W/mm2, about 170 mW over the die
-or 270 mA at 0.63 V. The 48 macros take 64.8 mW of it, at the macro power
-used for IR analysis (1.5 mW per 128x64 and 1.2 mW per 64x64 macro). Both
-figures are estimates. A grid-only drop
-analysis of the top floorplan at this current proves the M7 to M9 straps
-before placement, and the sign-off IR check at each level gives the measured
-figures. The sign-off measured 537 mW at the virus workload (85.3 mW a
-partition and 25.7 mW for the top's own cells), over three times the early
-estimate. The partition stays within its share; the top stays within its
-share by the project's own drop check, with a small margin, and not by the
-sign-off's, whose model of the partitions' current is described in
-doc/ir_drop.rst.
+The virus power was first estimated at about 1.3 W/mm2, about 170 mW over the
+planned 510 x 255 um die or 270 mA at 0.63 V, with 64.8 mW in the 48 macros
+(1.5 mW per 128x64 and 1.2 mW per 64x64 macro). The grid-only drop analysis of
+the top floorplan (``make irgrid-top``) still runs at that estimate, which is
+3.6 times below the virus power that the sign-off measured (537 mW, 85.3 mW a
+partition and 25.7 mW for the top's own cells). It shows where the grid is
+weak, but only the sign-off's drop check at the measured power holds the
+grid to its share. The macro powers are the specification's figures for IR
+analysis and remain estimates.
 
 Clock
 -----

@@ -93,14 +93,22 @@ clock arrival at the registers. Inside each partition the memory collar
 select is held as the partition's own mode files hold it. The commands are
 OpenROAD's, run by the place-and-route tool in about half a minute a mode.
 
-For each mode it writes the worst setup and hold slack of each corner and the
-worst setup and hold skew over all registers of both levels to
-``build/checks/flat_timing/MODE.txt``, with the worst paths and the skew
-report beside it. The skew is that of ``report_clock_skew``, so it includes
-the clock uncertainty and the reconvergence credit. The enable checks of the
-clock gates are taken out of the skew, because a gate stands ahead of its
-registers in the tree, and they still count in the slack. The check fails on
-a negative slack or a skew beyond 120 ps.
+For each mode it writes the worst setup and hold slack of each corner to
+``build/checks/flat_timing/MODE.txt``, with the worst paths beside it. The
+clock skew over the hierarchy is the spread of clock arrival over every
+register and macro clock pin of both levels, read flat at each corner from
+the clock latency report after the derates are removed, with no uncertainty.
+It is printed for each clock as ``hierarchy_skew_ps`` with the earliest and
+latest arrival, from the rising edge that the registers use. The check fails
+on a negative slack, a hierarchy skew beyond 120 ps, or a latency report that
+it cannot read.
+
+The worst skew between a launching and a capturing register, as the timing
+checks see it (``report_clock_skew``, with the uncertainty, the derates and
+the reconvergence credit), is printed too, as ``setup_path_skew_ps`` and
+``hold_path_skew_ps``, and is not held to the limit. The enable checks of the
+clock gates are left out of it, because a gate stands ahead of its registers
+in the tree.
 
 The parasitics are taken from ``final/pxb_source.spef`` and
 ``final/merida_pxb.spef`` (``FLAT_SOURCE_SPEF``, ``FLAT_TOP_SPEF``). A
@@ -108,6 +116,21 @@ parasitics file that names pins or nodes which the netlist lacks fails the
 check, which also catches a layout rewritten during the run. Set both empty
 to read the netlists without parasitics and with ideal clocks while the
 layouts are not routed. Such a run reports its figures and then fails.
+
+Outline and supply-pin pieces
+-----------------------------
+
+``make check-top-floorplan`` reads the top's DEF and the partition's abstract
+(``checks/top_floorplan.py``). It fails when the die's area or its width over
+height lies outside the specification's limits, read from the two levels'
+limits files, when the partition's outline exceeds its area limit, when a
+partition lies outside the die, when a channel, a die end or an edge strip is
+wider than 10 um, or when two partitions of a row do not stand a whole number
+of M7 strap pitches apart. For each of the six placements it then counts the
+M6 to M7 via arrays of each rail inside each supply-pin piece of the
+abstract, and fails on a piece that holds none or two, or on an array that
+does not lie whole inside one piece. CI runs it on the top's floorplan, and
+``make signoff`` on the final layout.
 
 SLVT share
 ----------
@@ -149,6 +172,125 @@ run that ends without an answer, or on its time budget of 30 minutes, fails.
 ``PROVE_SOURCE_PARAMETERS`` gives the partition's parameters when synthesis
 sets any.
 
+Memory BIST on the routed netlists
+----------------------------------
+
+``make check-bist-netlist`` runs the testbench's BIST test (``+test=bist``)
+on the routed netlists of both levels, with the kit's cell models and the
+register files' own models from ``models/``. At the partition level the
+partition's netlist stands for all six partitions inside the top RTL, as the
+partition's design description sets up its testbench. At the top level the top's netlist runs with
+six instances of the partition's netlist. ``BIST_SOURCE_NETLIST`` and
+``BIST_TOP_NETLIST`` name the two netlists. They default to the netlists that
+the layout checks write from the final DEF, and the flow's own netlists can be
+given instead::
+
+   make check-bist-netlist BIST_SOURCE_NETLIST=build/pxb_source/final/pxb_source.v \
+     BIST_TOP_NETLIST=build/merida_pxb/final/merida_pxb.v
+
+Both netlists are copied to ``build/checks/bist_netlist/`` before the runs,
+without tap, filler and decap cells, so a netlist written again in the
+meantime cannot mix two layouts.
+
+Each level is run twice on the unchanged testbench. The stuck bit makes every
+vertex register file read bit 0 of word 5 inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stuck bit
+     - passes when
+   * - clean
+     - set by the testbench alone, for its own faulted BIST run
+     - the run ends in ``BENCH PASS`` without an error
+   * - faulted
+     - also set for the first BIST run, which the testbench expects to pass,
+       and cleared at its end
+     - the testbench reports ``BIST fail 111111, expected 000000`` and the
+       run ends in ``BENCH FAIL``
+
+The clean run already shows that every partition's BIST flags the stuck bit,
+because the testbench expects all six fail bits in its own faulted run. The
+faulted run sets the bit through a wrapper around the testbench
+(``checks/bist_netlist_tb.sv``) for the first run only. Set from the start,
+it would fail the traffic ahead of that run first, and the BIST result could
+fall behind the 25 errors that the testbench prints. The target fails when
+either clean run fails or either faulted run does not report the fault, and
+also on a missing netlist, a simulator error or a run that takes more than
+30 minutes.
+
+The kit's flops start from a random draw (``BIST_SEED``, 1 by default), as
+in the sign-off's gate-level runs, and every other register starts at 0,
+including the top RTL and the words of the register files. From an unknown
+start the partition level fails in its first traffic. The top RTL holds
+``bist_run`` unknown for the first 100 ``clk`` cycles, until the reset of
+the test access port has come through its synchronizers, while the core
+reset of the partitions ends after 12. The partition's own register of
+``bist_run`` has no reset, so the BIST engine's ``started`` flag then stays
+unknown in the gates, where the RTL reads the unknown start condition as
+false.
+
+A run takes 7 to 12 s and the whole check 30 to 40 s, with two simulation
+threads. The runs below read the final layouts that the build folder held
+before the release layouts, both as the netlists written from their DEF and
+as the flow's own final netlists. The check must be run again on the release
+layouts. Start draws 2 and 3 gave the same results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - fault
+     - result
+     - time
+   * - ``pxb_source``
+     - from the final DEF
+     - no
+     - pass
+     - 7 s
+   * - ``pxb_source``
+     - from the final DEF
+     - yes
+     - fault detected, fail bits 111111
+     - 7 s
+   * - ``merida_pxb``
+     - from the final DEF, with six partitions
+     - no
+     - pass
+     - 7 s
+   * - ``merida_pxb``
+     - from the final DEF, with six partitions
+     - yes
+     - fault detected, fail bits 111111
+     - 8 s
+   * - ``pxb_source``
+     - the flow's final netlist
+     - no
+     - pass
+     - 8 s
+   * - ``pxb_source``
+     - the flow's final netlist
+     - yes
+     - fault detected, fail bits 111111
+     - 8 s
+   * - ``merida_pxb``
+     - the flow's final netlist, with six partitions
+     - no
+     - pass
+     - 8 s
+   * - ``merida_pxb``
+     - the flow's final netlist, with six partitions
+     - yes
+     - fault detected, fail bits 111111
+     - 9 s
+
+A copy of the partition's netlist with its ``bist_fail`` output tied low
+fails the check at both levels. Its clean runs report ``BIST fail 000000,
+expected 111111`` in the testbench's own faulted run, and its faulted runs
+miss the fault.
+
 Runs on bad inputs
 ------------------
 
@@ -174,6 +316,34 @@ Each check was run once on an input that it must reject.
      - placed netlists without parasitics
      - fails: no parasitics, and fast-corner hold of -29.7 ps into the tag
        register files' ``wmask_in`` with ideal clocks
+   * - ``check-flat-timing`` (skew)
+     - copy of the top's netlist with twelve ``BUFx2_ASAP7_75t_R`` ahead of
+       the clock pin of ``u_source0`` (``checks/late_clock.py``), on the
+       layouts of the 2:1 outline
+     - fails: clock skew over the hierarchy 366.3 ps at SS (arrival 472.8 to
+       839.1 ps) and 184.0 ps at FF, and the parasitics do not name the new
+       nets
+   * - ``check-top-floorplan``
+     - the partition's former abstract, each supply strap one pin shape, on
+       the layout of the 2:1 outline, and then on the 244.62 um tall layout
+     - fails: each of the 240 pin shapes holds 14 via arrays; on the older
+       layout also the aspect (1.9656) and the spacing of two columns
+       (157.248 um, 14.96 M7 pitches)
+   * - ``check-bist-netlist``
+     - copy of the partition's routed netlist with its ``bist_fail`` output
+       tied low
+     - fails at both levels: the clean runs read ``BIST fail 000000`` where
+       all six are expected in the bench's own faulted phase, and the runs
+       with the injected fault miss it
+   * - ``check-handoff`` (``make check-handoff-bad``)
+     - six inputs made from the hand-off folder: a partition LEF that is not
+       the one the top's sign-off read, a LEF without the pin ``err``, the
+       supply pieces joined into whole straps, the fast view given as the
+       slow one, an M7 shape added to the partition's GDS, and an SDC that
+       names ``geo_kparity``
+     - every check fails on its input: view digest, link (``err`` missing in
+       the LEF), pieces (one whole shape), Liberty (late arrival off by
+       168 ps), GDS (layer 70/0 unexpected), SDC (port not found)
    * - ``check-vt``
      - copy of the partition's netlist with every second cell made SLVT
      - fails: 50.00% in the partition and 45.12% in the die
