@@ -253,13 +253,12 @@ between them.
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - 1.735% (VDD), 1.784% (VSS) by ``make check-top-drop``; the
-       sign-off's check reads 5.80% and 6.06% with each partition's current
-       at its pins' middles (doc/ir_drop.rst)
+     - 0.96% (VDD) and 0.90% (VSS) by the sign-off, with the partition's supply pins in pieces
+       (IR drop description); 1.85% and 1.83% by ``make check-top-drop``
    * - whole die
      - from the bumps to any rail
      - 2.4%
-     - at most 2.06% (the two levels' worst added)
+     - at most 1.24% (the two levels' worst added)
 
 The virus power was first estimated at about 1.3 W/mm2, about 170 mW over the
 planned 510 x 255 um die or 270 mA at 0.63 V, with 64.8 mW in the 48 macros
@@ -291,8 +290,8 @@ it.
      - measured
    * - skew over both levels
      - at most 120 ps
-     - 46.2 ps between arrivals (SS), 103.8 ps in the flat timing with
-       uncertainty and derates
+     - 68.8 ps at SS and 46.5 ps at FF, the spread of clock arrival over every register and macro
+       clock pin, flat, without uncertainty or derate
    * - partition insertion delay
      - set by the partition's tree
      - 175 to 226 ps at SS, 104 to 133 ps at FF

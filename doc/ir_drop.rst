@@ -13,7 +13,8 @@ Partition
 ---------
 
 The partition's grid was reinforced in three steps, with timing met before
-and after each (runs/pxb_source-supply-drop.rst): M5 straps at the row ends
+and after each (run record "pxb_source: static drop at the row ends and the
+top rows"): M5 straps at the row ends
 beside the register files, the register files' clock buffers centred on VDD
 straps, and one more M6 pair over the top rows.
 
@@ -52,60 +53,139 @@ and ``clkbuf_leaf_90_clk`` at 46.9, 49.4 um, 2.84 mV). After, the worst are
 the tag register files' own pins (``g_tag[2]``, ``g_tag[0]`` and ``g_tag[3]``
 at y = 33.65 um, 1.96 mV), where the macro grid feeds them, and cells at the
 core's west edge (1.77 to 1.89 mV). The ten worst places of each rail, before
-and after, are listed in ``ir/pxb_source_before.rst`` and
-``ir/pxb_source_after.rst``.
+and after, are listed in the hot-spot tables of ``pxb_source`` before and
+after, beside this description.
 
 Top
 ---
 
-The top's grid (M7 to M9 straps, fed at the 225 bump points) was set at the
-floorplan, where the grid-only drop fell from 1.29% to 0.58% on VDD over three
-runs at the early power estimate (runs/merida_pxb-grid-drop.rst); no maps were
-made of those runs.
+The top's grid has M1 and M2 rails in its own rows, M7 pairs at a pitch of
+10.512 um over the whole die, M8 pairs at 5.28 um and M9 pairs under each bump
+column, fed at the 225 points where the M9 straps of a rail pass under its
+bumps. Each partition joins it where an M7 strap crosses one of the
+partition's M6 supply straps of the same rail.
 
-The sign-off's drop check at the top counts each partition with the 85.27 mW
-of its own run, 537.3 mW in all, and reads 5.80% on VDD (40.6 mV) and 6.06% on
-VSS (42.4 mV), against 2.1%. Its worst nodes are single points at the middle
-of each partition (the red dots in the maps below; the partitions themselves
-are grey, as no cell pin of the top lies there). The solver feeds each
-partition's current into one node at the middle of each of its 20 M6 supply
-pin straps, and its current report shows 6 to 7 mA running along each strap
-into that node. The partition's cells draw their current along the whole
-149 um strap, through the partition's own grid, whose drop from its pins is
-the partition's 0.280%. Most of the 5.80% lies on the few um of M6 between
-that node and the nearest M7 strap, and in the M7 to M9 straps that carry
-the current of 20 points. The sign-off's row stands in signoff/pending with a
-``tool:`` reason. The whole run on a new machine, from a clean clone, read
-the same figures.
+The partition's abstract
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make drop-pin-pieces`` runs the same check on the same layout with the
-partition's abstract cut so that each supply strap is 14 abutting pieces of
-the same metal, each meeting an M7 strap of its rail. The check then draws
-the current at the middle of each piece and reads 1.12% on VDD and 1.24% on
-VSS, with the worst points in the spine (runs/merida_pxb-drop-pin-pieces.rst).
-The flow keeps whole straps, since a layout from the cut abstract was never
-built or checked.
+The sign-off's drop check draws a hardened block's current at the middle of
+each of its supply pin shapes. Each partition gives each rail as 20 M6 straps
+across its whole width. Drawn as one pin shape, a 148 um strap took its
+current at its middle, where no current passes between the levels, and 6 to
+7 mA ran along each strap from the M7 crossings into that node. That model
+read 5.80% on VDD and 6.06% on VSS on the layout of the 244.62 um tall die.
 
-``make check-top-drop`` solves the same routed top, with the same instance
-powers, bump feed points and sheet resistances, with the layout tool's solver,
-which spreads each partition's current over the 588 crossings of its M6 pins
-with the top's M7 straps (0.2 mA each). It reads 1.735% on VDD (12.1 mV) and
-1.784% on VSS (12.5 mV), against 2.1%, at the same partitions. With the
-partition's own 0.280%, the worst path from a bump to a partition's rail is
-about 2.06%, under the die's 2.4%. The margin at the top is small.
+The abstract is the project's hand-off view, so it is drawn for the way the
+top connects. The abstract stage cuts each strap into one pin piece for each
+crossing with an M7 strap of its rail, midway between crossings, from the
+routed partition (``flow/common/supply_pieces.tcl``). Every M6 to M7 via array
+lies whole inside one piece, which ``make check-top-floorplan`` confirms for
+the six placements. The metal and the GDS are unchanged. The check then draws
+each partition's current at 280 points a rail, where the top delivers it.
 
-An earlier top figure of 0.887% VDD and 1.017% VSS came from a whole run
-that started before the partition's own run had written its power, so it
-counted the top's 25.7 mW alone; it is withdrawn.
+.. list-table:: Worst static drop at the top at virus power, percent of 0.7 V
+   :header-rows: 1
+
+   * - model of the partitions' current
+     - VDD
+     - VSS
+     - worst place
+     - run
+   * - at the middle of each whole strap (sign-off)
+     - 5.80
+     - 6.06
+     - middle of a partition
+     - whole sign-off of the 244.62 um tall die, commit "README and docs: one
+       make signoff from a clean clone; the top's drop as the sign-off and
+       the own check read it"
+   * - at the middle of each designed piece (sign-off)
+     - 0.96
+     - 0.90
+     - leaf clock buffers at the spine's ends (``clkbuf_leaf_76_clk_trunk_2`` at
+       430.87, 93.15 um on VDD)
+     - the release build's power and drop checks (README, Release 1.0)
+   * - spread by the layout tool's solver over every crossing (``make
+       check-top-drop``)
+     - 1.85
+     - 1.83
+     - the partitions' pins (``u_source5`` on VDD, ``u_source0`` on VSS)
+     - own check on the same layout
+
+The own check reads about 0.9 points more than the sign-off's check. The
+two solvers read the same layout, powers, feed points and sheet resistances,
+and at the top's own cells they agree within 1 mV on average (the own check
+1.34 times the sign-off's). The gap lies at the partitions: the own check
+reads 12.9 mV at ``u_source5``'s supply pins, where the sign-off's check reads
+3.9 mV. The sign-off's check draws each partition's current at the middle of
+each of its 560 pieces, on M6, and the layout tool's solver spreads it over
+the nodes of the pin shapes by its own rule, and reports the block at its
+worst node, near the partition's middle. Neither solver's model of a
+hardened block was taken apart further, so which of the two lies nearer the
+silicon is not known. Both read under the top's 2.1%, and the sign-off's
+figure is the one signed off.
+
+Spine hot spots
+~~~~~~~~~~~~~~~
+
+With the partitions' current drawn where it passes, the worst drop lies in the
+spine, at the crossbar's registers and the clock buffers around the die's
+centre. The flow clears these places with local straps. After placement, a
+scripted step of the grid (``flow/merida_pxb/spine_straps.tcl``) sums the cell
+area in each spine column between two M7 pairs and adds one more pair midway
+in every column whose cells take more than 1.5 times the spine's mean. The
+pair runs over the spine only, between the partitions' edges, and is joined to
+the rails of its net at every other row and to M8 above, so that a rail there
+runs half as far to a via stack. In the final layout 11 of 45 columns get a
+pair: ten across the crossbar (x = 187 to 282 um, 2.1 to 3.3 times the mean)
+and one at the link registers of the west end (x = 8.4 um).
+
+.. list-table:: Spine pairs, same partition views, same powers
+   :header-rows: 1
+
+   * - layout
+     - VDD
+     - VSS
+     - setup SS
+     - hold FF
+     - run
+   * - without the pairs
+     - 1.153%
+     - 1.188%
+     - +41.5 ps
+     - +6.0 ps
+     - the flow with ``spine_strap_ratio`` set out of reach, the sign-off's
+       drop check alone
+   * - with the pairs (the flow)
+     - 0.956%
+     - 0.899%
+     - +36.7 ps (sign-off +40.6 ps)
+     - +6.0 ps (sign-off +5.6 ps)
+     - the release build's power and drop checks (README, Release 1.0)
+
+The slack is the flow's final report of each layout, and the sign-off's
+reading of the release layout stands beside it. The clock buffers were not spread apart,
+since the pairs alone cleared the hot spots, and the tree is left as the
+builder placed it.
 
 .. list-table::
    :header-rows: 1
 
+   * - rail
+     - without the pairs
+     - with the pairs
    * - VDD
-     - VSS
-   * - .. image:: images/ir/merida_pxb_VDD.png
-     - .. image:: images/ir/merida_pxb_VSS.png
+     - .. image:: images/ir/merida_pxb_VDD_before.png
+     - .. image:: images/ir/merida_pxb_VDD_after.png
+   * - VSS
+     - .. image:: images/ir/merida_pxb_VSS_before.png
+     - .. image:: images/ir/merida_pxb_VSS_after.png
 
-The maps are of the sign-off's drop files of the whole top run named in the
-README. The ten worst places of each rail are listed in
-``ir/merida_pxb.rst``.
+The ten worst places of each rail are listed in the hot-spot tables of
+``merida_pxb`` without and with the spine pairs, beside this description. The
+partitions are grey in the maps, as no
+cell pin of the top lies there.
+
+The top's grid was first set at the floorplan by a grid-only analysis at the
+early power estimate (run record "merida_pxb: drop of the top grid before
+placement"), which is 3.6 times below
+the measured virus power, so it shaped the grid but does not hold it.

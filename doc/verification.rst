@@ -409,9 +409,9 @@ counter wrap and parity". Every copy fails.
 Results
 -------
 
-The last run read the final layouts of both levels of commit "Top: the V6
-arrays of the grid's stacks at the kit's cut pitch", with the parasitics that
-their flows extract, and the drop files of that commit's whole sign-off runs.
+The last run read the final layouts of both levels of the release build
+(README, Release 1.0), with the parasitics that their flows extract, and the
+drop and power files of the top's whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +424,7 @@ their flows extract, and the drop files of that commit's whole sign-off runs.
      - pass, 13,981 flops in 16 chains
    * - ``check-scan-top``
      - final top and partition
-     - pass, 87,892 flops in 16 chains
+     - pass, 87,892 flops in 16 chains of 5,488 to 5,495
    * - ``check-xprop``
      - RTL
      - pass, control outputs known through 300 clk and 8 tck cycles after
@@ -434,10 +434,22 @@ their flows extract, and the drop files of that commit's whole sign-off runs.
      - pass, see below
    * - ``check-vt``
      - final top and partition
-     - pass, no SLVT cells (250,434 RVT and 61,352 LVT in the die)
+     - pass, no SLVT cells (247,131 RVT and 61,585 LVT in the die)
+   * - ``check-top-floorplan``
+     - final top, partition abstract
+     - pass, 480.816 x 240.3 um (aspect 2.0009), channels 8.208 um, 3,360
+       supply pieces with one via array each
+   * - ``check-bist-netlist``
+     - final netlists of both levels
+     - pass: BIST passes clean at both levels and reads ``BIST fail 111111``
+       with the vertex macro fault
    * - ``check-ir``
      - whole sign-off runs of both levels
-     - @IRCHECK@
+     - pass, maps and hot spots of both levels; the top's from the power and
+       drop checks run with the partition's own power (README, Release 1.0)
+   * - ``check-top-drop``
+     - final top, the sign-off's powers
+     - pass, 1.845% VDD and 1.833% VSS, worst at the partitions' pins
    * - ``prove-source``
      - final partition
      - pass (equivalent, with ``scan_en`` at 0 and the eight register files
@@ -447,36 +459,31 @@ their flows extract, and the drop files of that commit's whole sign-off runs.
      - pass (equivalent, with ``scan_en`` at 0 and the six partitions
        compared at their pins)
 
-The flat timing gave the figures below. Hold and skew are the same in every
-mode, and the skew includes the 25 ps (setup) and 8 ps (hold) of clock
-uncertainty.
+The flat timing gave the figures below. The three modes read the same clock
+arrivals.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-     - where
    * - setup slack, ``func`` and ``bist``, slow
-     - 39.9 ps
-     -
+     - 40.5 ps
    * - setup slack, ``shift``, slow
-     - 499.1 ps
-     -
+     - 508.0 ps
    * - hold slack, slow and fast
-     - 34.5 ps and 12.3 ps (``shift``), 53.3 ps and 19.9 ps (``func``,
-       ``bist``)
-     -
-   * - setup skew
-     - 103.8 ps
-     - from a spine column register to a queue register of ``u_source4``
-   * - hold skew
-     - 95.5 ps
-     - from a queue register of a partition to its spine column register
+     - 50.2 ps and 15.2 ps (``func``, ``bist``), 33.7 ps and 11.9 ps
+       (``shift``)
+   * - clock skew over the hierarchy, ``clk``
+     - 68.8 ps at SS (478.6 to 547.3 ps), 46.5 ps at FF (270.8 to 317.2 ps)
+   * - clock skew over the hierarchy, ``tck``
+     - 20.4 ps at SS, 10.6 ps at FF
+   * - launch-to-capture skew with uncertainty and derates
+     - 103.7 ps (setup), 74.8 ps (hold)
 
 An earlier reading took the layout stages' own constraints hook, whose extra
 margins read the partition about 65 ps worse than the sign-off does, and
-failed at -65.7 ps. The check now reads plainly, as the sign-off does.
+failed at -65.7 ps. The check reads plainly, as the sign-off does.
 
 Mutant survivors
 ----------------

@@ -100,10 +100,17 @@ final report.
      - +5.0 ps
      - +4.2 ps
      - +4.2 ps
+   * - 2:1 outline, with spine pairs, partition views from plain timing
+       (the release layout)
+     - +36.7 ps
+     - +6.0 ps
+     - +6.0 ps
 
 The pairs over the busiest columns cost 30 ps at global route but none after
 detailed routing and the routed repair. The flow keeps them, and the IR drop
-description gives their effect on the drop.
+description gives their effect on the drop. The last row's views are those
+of the run record "pxb_source: the abstract and the timing views", whose
+earlier views counted the layout stages' sign-off margins twice.
 
 Checks on a bad input
 ---------------------

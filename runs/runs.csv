@@ -34,3 +34,14 @@ merida_pxb-geometry-pins,merida_pxb,final,10.6,0,2.8,,0,,"sign-off, first whole 
 merida_pxb-drop-pin-pieces,merida_pxb,final,,,,,,,"sign-off drop check, partition pins as 280 pieces a rail: 1.12% VDD, 1.24% VSS (5.80% and 6.06% as 20 straps)"
 pxb_source-signoff,pxb_source,final,62.1,0,11.7,,0,8381,"whole sign-off by make signoff from a clean clone on a new machine: SIGNOFF PASS, 27 passed"
 merida_pxb-signoff,merida_pxb,final,3.7,0,2.3,,0,4063,"whole sign-off by make signoff from a clean clone on a new machine: SIGNOFF OPEN, 28 passed, ir open (5.80% VDD, 6.06% VSS, tool: row)"
+merida_pxb-outline,merida_pxb,groute,-40.8,-2923.4,-11.7,79,,,"244.62 um tall die repeated on the pieces abstract (cts -50.8 ps)"
+merida_pxb-outline,merida_pxb,groute,-94.6,-22823.2,,183,,,"2:1 die, height from the spine (55.6 um), M7 pairs off the routing grid (cts -56.7 ps)"
+merida_pxb-outline,merida_pxb,groute,-101.9,-24140.2,,622,,,"2:1 die, height from the edge strips (spine 59.4 um), M7 pairs off the grid (cts -61.5 ps)"
+merida_pxb-outline,merida_pxb,groute,-63.6,-9764.5,-18.3,160,,,"2:1 die, spine 59.4 um, M7 pairs on the grid (cts -44.9 ps); chosen"
+merida_pxb-outline,merida_pxb,final,3.4,0,0.3,,,,"as above, flow's final report"
+merida_pxb-outline,merida_pxb,groute,-93.8,-12231.6,-20.1,9,,,"as above with 11 spine pairs (cts -44.5 ps)"
+merida_pxb-outline,merida_pxb,final,5.0,0,4.2,,,,"as above with 11 spine pairs, flow's final report"
+pxb_source-abstract,merida_pxb,groute,-40.6,-1580.7,-11.3,1,,,"top on the partition's views from plain timing (cts -5.3 ps)"
+pxb_source-abstract,merida_pxb,final,36.7,0,6.0,,,,"top on the views from plain timing, flow's final report; the release layout"
+merida_pxb-spine-pairs,merida_pxb,final,41.5,0,6.0,,,,"no spine pairs (spine_strap_ratio 1000): sign-off drop check 1.15% VDD, 1.19% VSS"
+merida_pxb-spine-pairs,merida_pxb,final,36.7,0,6.0,,,,"11 spine pairs, the flow: sign-off drop check 0.96% VDD, 0.90% VSS"
