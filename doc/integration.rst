@@ -2,13 +2,102 @@ Merida-PXB integration notes
 ============================
 
 Merida-PXB is placed once on each of the four dies of the board. It is a hard
-block built in two levels: the hardened source partition ``pxb_source``,
-placed six times, and the top ``merida_pxb``, which holds the spine, the
-crossbar, the test access port and the BIST control. These notes give what the
-die and the board must provide around it. Its ports and registers are listed
-in the interface description, and its behaviour in the specification.
+block of 480.816 x 240.3 um built in two levels: the partition ``pxb_source``
+of 149.472 x 84.24 um, placed six times, and the top ``merida_pxb``, which
+holds the spine, the crossbar, the test access port and the BIST control.
+These notes give what the die and the board must provide around the block and
+what the chip team receives. The ports and registers are listed in the
+interface description, and the behaviour in the specification.
 
-Figures marked "to be measured" are filled in from the routed levels.
+``u_source0`` to ``u_source2`` form the north row, west to east, as drawn.
+``u_source3`` to ``u_source5`` form the south row, west to east, mirrored
+about the x axis, so that every geometry port faces its die edge and every
+flit port faces the spine. The floorplan description gives the derivation of
+the sizes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - modes
+   * - ``clk``
+     - west edge, at the middle of the spine
+     - 740.7 ps (1.35 GHz)
+     - ``func``, ``bist``
+   * - ``clk``
+     - as above
+     - 10 ns
+     - ``shift``
+   * - ``tck``
+     - west edge
+     - 40 ns (25 MHz) at most, asynchronous to ``clk``
+     - all
+
+Timing is closed with 25 ps (setup) and 8 ps (hold) of uncertainty on both
+clocks, which must cover the jitter of the clock sources. ``clk`` runs as a
+buffer trunk along the spine to the die's centre, and a tree from there
+reaches the six partition clock pins and the spine registers. The top tree is
+balanced against the insertion delay of each partition, and the skew over
+every register of both levels is at most 120 ps. In the final layouts the
+clock reaches every register and macro clock pin of both levels between 478.6
+and 547.3 ps after the ``clk`` pin at the slow corner and between 270.8 and
+317.2 ps at the fast corner, read flat without uncertainty or derate, so the
+skew over both levels is 68.8 ps and 46.5 ps.
+
+Every crossing between ``clk`` and ``tck`` passes a two-flop synchronizer or is
+qualified by one. Each crossing is bounded to 740.7 ps with no hold check, and
+the delivered SDC files carry these bounds.
+
+Resets
+------
+
+The two resets belong to different clock domains and can be asserted
+independently. Each is asynchronous to its clock and synchronized inside, and
+its clock must run while it is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - clears every ``clk`` register, reloads the credit counters and
+       flushes the mirrors when it ends
+   * - ``trst_n``
+     - ``tck``
+     - 3 ``tck`` cycles
+     - resets the test access port and clears the BIST run bit
+
+The internal reset lasts while ``rst_n`` is low and reaches the partitions five
+or six cycles after it. ``geo_ready`` stays low through the internal reset and
+the 64-cycle mirror flush that follows it, and traffic starts when it rises.
+The interface description (section Resets) gives the first cycle after each
+reset.
+
+The board asserts ``rst_n`` on all four dies together, and holds it for at
+least the time that the links need to drain, which the board sets from its
+link adapters. The rasterizers and link adapters of every die are on the same
+reset. A die reset alone would leave the mirrors of the other dies naming
+vertices that its owners have lost, and a reset between the two flits of a
+fill would leave an owner out of step (the design review, case DR-13).
+
+Die number strap
+----------------
+
+``die_id[1:0]`` is a static strap that gives the die's number on the board,
+0 to 3, and every die of the board has a different number. It selects which
+two owners are local and which far die each link serves. It must be tied to
+its value before ``rst_n`` is released and must not change while the die
+runs. Its paths are timed over two cycles.
 
 Receivers
 ---------
@@ -29,8 +118,8 @@ keep the following contract.
   ``*_perr`` marks a flit that failed the block's own output check. What the
   receiver does with a bad flit is outside this block.
 - For each source, an owner keeps a 64-slot vertex cache and two uncached
-  records, and updates them from the flits as the specification's section
-  Flits describes. Flits of one source to one owner arrive in the order that
+  records, and updates them from the flits as the specification (section
+  Flits) describes. Flits of one source to one owner arrive in the order that
   the partition wrote them, and flits of different sources interleave. On a
   far die a source is told apart by the sending die as well as by ``*_src``.
 
@@ -46,154 +135,377 @@ end.
 Port timing
 -----------
 
-The budgets below are the time of the 740.7 ps cycle that lies outside the
-block, before an input pin or after an output pin. They are the
-specification's limits. Inputs are assumed to be driven by a
-``BUFx4_ASAP7_75t_R`` and outputs to drive 10 fF.
+The budgets below are the time of the cycle that lies outside the block,
+before an input pin or after an output pin, in each mode. They are the
+specification's limits. They count from the mean arrival of ``clk`` at the
+block's registers, not from the ``clk`` pin. The delivered SDC files give them
+against a reference pin, the clock pin of the register whose latency lies
+nearest that mean. Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R``
+and outputs to drive 10 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - input and output delay
+     - ``func`` and ``bist``
+     - ``shift``
    * - ``geoN_*``
      - 330 ps
+     - 2.5 ns
    * - ``rasN_*``
      - 300 ps
+     - 2.5 ns
    * - ``lnkN_*``
      - 370 ps
-   * - all other ports
-     - 25% of the clock period
+     - 2.5 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``die_id``, ``scan_out``,
+       ``err``
+     - 185.2 ps (25% of the period)
+     - 2.5 ns
+   * - ``tms``, ``tdi``, ``tdo``, against ``tck``
+     - 10 ns
+     - 10 ns
+   * - ``rst_n``, ``trst_n``
+     - asynchronous
+     - asynchronous
 
-Resets
-------
+``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` holds both at 1,
+and ``bist`` holds both at 0 with the memory collars of the partitions
+selected. In ``func`` and ``bist`` the scan data pins are unused and their paths
+are not timed.
 
-The minimum length and the effect of each reset are given in the interface
-description (section Resets). ``rst_n`` is asynchronous to ``clk`` and is
-synchronized inside, and ``clk`` must run while it is low. ``tck`` must run
-while ``trst_n`` is low.
-
-The board asserts ``rst_n`` on all four dies together, and the rasterizers and
-link adapters of every die are on the same reset. It is held for at least the
-time that the links need to drain, which depends on the link adapters and is
-to be measured by the board team.
-
-Traffic starts when ``geo_ready`` rises, after the internal reset and the
-64-cycle mirror flush that follows ``rst_n``.
-
-Die number strap
-----------------
-
-``die_id[1:0]`` is a static strap that gives the die's number on the board,
-0 to 3, and every die of the board has a different number. It selects which
-two owners are local and which far die each link serves. It must be tied to
-its value before ``rst_n`` is released and must not change while the die runs.
-
-Test access port
-----------------
-
-The test access port runs on ``tck`` at up to 25 MHz (40 ns), asynchronous to
-``clk``, and ``tdo`` changes on the falling edge of ``tck``. Its 4-bit
-instruction register selects IDCODE, BIST_CTRL, BIST_STATUS, ERR_STATUS or
-BYPASS, with the codes and fields given in the interface description (section
-Test access port registers).
-
-The ``IDCODE`` parameter is ``32'h1A75_0001``. Its manufacturer field (bits
-[11:1]) is set at chip integration, by overriding the parameter with the
-manufacturer's identity code.
-
-The port has no boundary scan register and no boundary scan instructions.
-The die's boundary scan, where it has one, is provided at chip level.
-
-Memory BIST is run as follows:
-
-1. Read IDCODE to check the path.
-2. Write 1 to BIST_CTRL, which starts March C- on all six partitions.
-3. Read BIST_STATUS until all six done bits are set, and read the six fail
-   bits.
-4. Write 0 to BIST_CTRL and assert ``rst_n``. The partitions stay not ready
-   from the start of the run until that reset.
-
-Scan
+Pins
 ----
 
-The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-the west edge. Every chain has one segment in each of the six partitions.
-Shift runs with ``scan_en`` and ``test_mode`` at 1 and ``clk`` at 10 ns. In
-functional use both are held at 0. The clock gates pass the clock while
-``scan_en`` is high. The synchronizers and the test access port are not on
-the chains.
-
-The length and the inversion of each chain are to be measured from the
-stitched netlist.
-
-Clock
------
-
-``clk`` enters at the west edge, runs along the spine to its centre, and from
-there reaches the six partition clock pins, at the middle of each partition's
-spine edge, and the spine registers. The top tree is balanced against the
-insertion delay of the partitions, and the skew over every register of both
-levels is at most 120 ps. The insertion delay at the ``clk`` pin is to be
-measured. Timing is closed with 25 ps (setup) and 8 ps (hold) of
-uncertainty on ``clk`` and ``tck``, which must cover the jitter of the clock
-sources.
-
-Partition placement
--------------------
-
-The block contains one hardened partition, placed six times. ``u_source0`` to
-``u_source2`` form the north row, west to east, as drawn. ``u_source3`` to
-``u_source5`` form the south row, west to east, mirrored about the x axis, so
-that every geometry port faces its die edge and every flit port faces the
-spine. The floorplan description gives the sizes.
-
-Power
------
-
-Power comes from bumps over the whole outline on a 50 um pitch, VDD and VSS
-alternating in a checkerboard. Each bump is a 20 um pad and is fed where the
-M9 straps pass under it. M8 and M9 carry power only, and the top's signals
-stay at or below M7.
-
-The static drop of the block stays within 3% of the supply per rail at 1.25
-times the power of the power-virus workload, counted from the bumps. The drop
-in the package and the board comes on top of it. The power at the virus
-workload is to be measured. Figures that rest on the macro power used for IR
-analysis (1.5 mW per 128x64 macro and 1.2 mW per 64x64 macro) are estimates.
-
-Views
------
-
-Each level is delivered with the views below. ``make handoff`` builds them
-from a clean checkout into ``build/handoff/LEVEL/``.
+Every signal pin is 0.4 um deep, 24 nm wide on M4 and M5 and 32 nm wide on M6.
+The pins on the east and west edges lie within the spine, in port order from
+north to south, on M4 and M6 in turn.
 
 .. list-table::
    :header-rows: 1
 
+   * - ports
+     - edge
+     - layer
+   * - ``geo0_*`` to ``geo2_*``
+     - north, each pin straight out from its partition's pin
+     - M5
+   * - ``geo3_*`` to ``geo5_*``
+     - south, as above
+     - M5
+   * - ``ras0_*``, ``ras1_*``
+     - east
+     - M4, M6
+   * - ``lnk0_*`` to ``lnk2_*``
+     - west, half above and half below the test and static pins
+     - M4, M6
+   * - ``clk``
+     - west, at the middle of the spine
+     - M6
+   * - ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``, ``die_id``, ``err``
+     - west, within 3 um above and below ``clk``
+     - M4, M6
+
+M8 and M9 carry power only, and the top's signals stay at or below M7. The
+partitions own M1 to M6 over their area, so signals cross a partition only on
+M7.
+
+Power
+-----
+
+Power comes from bumps on a 50 um pitch over the whole outline, VDD and VSS
+alternating in a checkerboard. Each bump is a 20 um pad, fed where the M9
+straps of its rail pass under it. The array takes as many columns and rows as
+fit with every pad inside the die and is centred on it. On the 480.816 x
+240.3 um outline that gives 10 columns at x = 15.408 + 50i um and 5 rows at
+y = 20.15 + 50j um, or 50 bumps, 25 a rail. The bump at column i and row j is
+VDD when i + j is even, so the south-west bump is VDD. The top's LEF gives each
+rail as one pin that holds the block's grid, and the bumps meet it on M9.
+
+The static drop of the block is limited to 3% of the supply per rail at 1.25
+times the power of the power-virus workload, counted from the bumps, which is
+2.4% at virus power. Static drop is linear in current and the drops of the
+two levels add, so the 2.4% is split between them. The drop in the package
+and the board comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - path
+     - share at virus power
+     - final layouts (VDD, VSS)
+   * - partition
+     - from its M6 supply pins to its rails
+     - 0.3%
+     - 0.280%, 0.274%
+   * - top
+     - from the bumps to the partition pins and the top's cells
+     - 2.1%
+     - 0.96%, 0.90%
+   * - whole block
+     - from the bumps to any rail
+     - 2.4%
+     - 1.24% (the two levels' worst added)
+
+The final figures are those of the sign-off's drop check at each level. The
+power at the virus workload is 85.3 mW a partition and 24.6 mW for the top's
+own cells, 536.3 mW in all, at 0.7 V. These figures rest on the specification's register file power (1.5 mW
+per ``fakeregfile_128x64`` and 1.2 mW per ``fakeregfile_64x64``) and are
+estimates.
+
+Supply pins of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rail of a partition has 20 M6 straps, each 148.4 um long (0.54 to
+148.932 um in the partition's frame). The top's M7 straps run over them in
+pairs, a VSS strap and a VDD strap one width and one spacing east of it, at a
+pitch of 10.512 um. The partitions' origins stand a whole number of pitches
+apart (157.68 um is 15 pitches), so every placement, mirrored rows included,
+sees the crossings at the same places of its own outline. Fourteen M7 straps
+of each rail cross each M6 strap of that rail.
+
+The partition's LEF gives each M6 strap as 14 abutting pieces, one for each
+crossing, cut midway between crossings, so each rail has 280 pin shapes. The
+metal and the GDS are those of the whole strap, and the pieces are one net.
+The sign-off's drop check at the top draws a block's current at the middle of
+each pin shape. With each 148 um strap one pin shape, that node lies where no
+current passes between the levels, because the partition's cells draw their
+current along the whole strap and it reaches the top through the via arrays
+at the crossings. With whole straps the check read 5.80% (VDD) and 6.06%
+(VSS) on an earlier layout, against the top's 2.1% (the static drop
+description, section Top). With one piece for each crossing, each M6-to-M7
+via array lies whole inside one piece, and the check draws the current where
+it passes between the levels.
+
+Test
+----
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The test access port runs on ``tck`` and changes ``tdo`` on its falling edge.
+Its 4-bit instruction register loads IDCODE on a test access port reset. The
+interface description (section Test access port registers) gives the codes
+and fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - use
+   * - IDCODE
+     - 32-bit identification, ``32'h1A75_0001``
+   * - BIST_CTRL
+     - the BIST run bit
+   * - BIST_STATUS
+     - done and fail bits, one of each for each partition
+   * - ERR_STATUS
+     - sticky error bits of the partitions and the outputs
+   * - BYPASS
+     - every other code
+
+The manufacturer field of the identification code (bits [11:1]) is set at
+chip integration by overriding the ``IDCODE`` parameter of the top. The
+delivered netlist and layout carry ``32'h1A75_0001``, so another value means
+a new build of the top. The port has no boundary scan register and no
+boundary scan instructions. The die's boundary scan, where it has one, is
+provided at chip level.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each partition runs March C- at speed on its eight register files, in the
+``bist`` setting with ``clk`` at 740.7 ps. A run is started on an idle block
+as follows:
+
+1. Read IDCODE to check the path.
+2. Write 1 to BIST_CTRL, which starts March C- on all six partitions.
+3. Read BIST_STATUS until all six done bits are set, then read the six fail
+   bits. A fail bit reads 1 only with its done bit.
+4. Write 0 to BIST_CTRL and assert ``rst_n``. The partitions stay not ready
+   from the start of the run until that reset.
+
+Scan
+~~~~
+
+The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
+the west edge. Chain j passes segment j of every partition in the order
+``u_source0``, ``u_source1``, ``u_source2``, ``u_source5``, ``u_source4``,
+``u_source3``, and then the top's own segment to ``scan_out[j]``. Shift runs
+with ``scan_en`` and ``test_mode`` at 1 and ``clk`` at 10 ns. In functional use
+both are held at 0. The clock gates pass the clock while ``scan_en`` is high.
+The synchronizers and the test access port are not on the chains.
+
+The chains have no lockup latches. Every hop between the levels is timed in
+the ``shift`` mode at both corners. The kit's scan flop has only an inverted
+output, so a chain of L flops gives ``scan_in`` back at ``scan_out`` after L
+shift cycles, inverted when L is odd. In the final layouts the chains hold
+5,488 to 5,495 flops, 87,892 in all, and
+six of them invert.
+
+Timing results
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final layouts
+   * - top setup slack at 740.7 ps, slow corner, every mode
+     - +40.6 ps
+   * - top hold slack, fast corner, every mode
+     - +5.6 ps
+   * - partition setup slack, slow corner, every mode
+     - +62.1 ps
+   * - partition hold slack, fast corner, every mode
+     - +11.7 ps
+   * - setup and hold slack read flat over both levels
+     - +40.5 ps and +11.9 ps
+
+Views
+-----
+
+Each level is delivered in a folder of its own, ``build/handoff/LEVEL/``.
+``make signoff`` builds both levels and runs the sign-off, and ``make handoff``
+then gathers the views from the same final databases, copies the sign-off's
+report of each level beside them (``signoff.json``), which records the
+digests of the layout and views that it checked, and lists the digest of every
+view in ``SHA256SUMS``. The hand-off checks then run on the folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 24 18 22
+
    * - view
      - ``merida_pxb``
      - ``pxb_source``
+     - written by
+     - checked by
    * - GDS
-     - whole block, with the six partitions merged in
+     - whole block, with the partition's own GDS in its six places
      - partition
+     - final stage (``final-top``, ``final-source``)
+     - ``check-handoff-gds``, ``check-handoff-run``, the sign-off's DRC and
+       LVS
    * - LEF
-     - abstract with signal pins on the edges, and supply pins on M9
-     - abstract with signal pins, and supply pins on M6
-   * - Liberty
-     - one per corner (slow, typical, fast), each written in a session of
-       its own and without the board's driving cells
-     - one per corner, as for the top
+     - signal pins on the edges, and each supply rail as one pin with the
+       block's grid
+     - signal pins, and the supply pins on M6 in pieces, one for each M7
+       crossing
+     - abstract stage (``abstract-top``, ``abstract-source``)
+     - ``check-handoff-link``, ``check-handoff-pieces``,
+       ``check-handoff-run``
+   * - Liberty, one for each corner (slow, typical, fast)
+     - written in a session of its own for each corner, without the board's
+       driving cells
+     - as for the top
+     - abstract stage
+     - ``check-handoff-liberty`` (partition, slow and fast),
+       ``check-handoff-link``, ``check-handoff-run``
    * - netlist
+     - routed gate-level Verilog, the partitions as instances
      - routed gate-level Verilog
-     - routed gate-level Verilog
+     - final stage
+     - ``check-handoff-link``, ``prove-top`` and ``prove-source``,
+       ``check-scan``
    * - SPEF
-     - one, from the flow's extraction of the routed layout
-     - one, as for the top
-   * - SDC
-     - one per mode (``func``, ``shift``, ``bist``), written flat with the
-       port budgets resolved against the final clock tree
-     - one per mode
+     - one file, from the extraction of the routed layout
+     - one file, as for the top
+     - final stage
+     - ``check-handoff-liberty`` reads the partition's, ``check-flat-timing``
+       both
+   * - SDC, one for each mode (``func``, ``shift``, ``bist``)
+     - flat, with the port budgets resolved against the final clock tree
+     - as for the top
+     - hand-off stage (``handoff-top``, ``handoff-source``)
+     - ``check-handoff-sdc``
 
-The macro models have a typical view only, derated by 10%. Timing through the
-vertex and tag macros is therefore an estimate at every corner.
+The partition's timing views give its delays without its own 5% derate, which
+the reader applies to them as to those of any cell, and give setup and hold
+with that derate. The reader adds its own clock uncertainty. The top's views
+are written by the same step.
+
+Hand-off checks
+~~~~~~~~~~~~~~~
+
+``make handoff`` runs the checks below once the views are gathered, and
+``make check-handoff HANDOFF_CHECK_DIR=FOLDER`` runs them on any hand-off
+folder. Each fails when it cannot run. ``make check-handoff-bad`` runs each of
+them once on a bad copy of its input, made from the folder, and passes only
+when every one of them fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fails when
+     - bad input
+   * - ``check-handoff-run``
+     - a view is missing or differs from its digest in ``SHA256SUMS``, a
+       level's GDS is not the one that its sign-off read, or the partition's
+       GDS, LEF or Liberty is not the one that the top's sign-off read
+     - the partition's LEF replaced, with ``SHA256SUMS`` renewed
+   * - ``check-handoff-link``
+     - the top's netlist, read with the kit's cell and register file LEFs and
+       Liberty and the partition's LEF and slow Liberty, does not link
+       ``merida_pxb``, a cell has no Liberty view (tap, filler and decap
+       cells aside), a partition pin of the netlist is missing in the LEF, or
+       the partition's LEF and Liberty name other pins
+     - the partition's LEF without the pin ``err``
+   * - ``check-handoff-pieces``
+     - a piece of the partition's supply pins holds other than one whole M7
+       crossing of its rail, or the pieces of a strap do not abut
+     - the same LEF with each strap joined into one shape
+   * - ``check-handoff-liberty``
+     - at the slow or fast corner, the partition's Liberty differs by more
+       than 5 ps from the routed partition read by the open timing engine
+       (netlist, SPEF and the views' constraints), in setup, hold or
+       clock-to-output, at every scalar port and the first, middle and last
+       bit of each bus
+     - the fast view given as the slow one
+   * - ``check-handoff-gds``
+     - the top cell is not the level's name, a layer lies outside the ASAP7
+       layers that the level may hold (up to M6 for the partition, up to M9
+       for the top), a cell other than the register files is empty, or the
+       partition inside the top's GDS differs from the partition's own GDS
+     - the partition's GDS with an M7 shape in its top cell
+   * - ``check-handoff-sdc``
+     - reading a level's SDC on its netlist gives any warning or error, such
+       as an object that matches nothing, or the SDC sources another file
+     - the partition's ``func`` SDC with the port ``geo_kpar`` named
+       ``geo_kparity``
+
+Besides the layers of the kit's cells and the routing layers, each GDS holds
+two layers that make no mask: the die area (235/0) and the partition's soft
+placement blockages (31/0), both taken from the DEF. The chip's merge can drop
+them.
+
+Known limits
+------------
+
+- The register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have a
+  typical view only, which every corner reads, derated by 10%. Timing through
+  them is an estimate at every corner.
+- The register files have no layout in the kit. Their cells in both GDS files
+  are empty and are filled at the chip's merge. Their power is the
+  specification's estimate, so the power and drop figures are estimates.
+- The sign-off's DRC runs on a sample of windows (36 of 135 windows in the
+  partition, 245 of 1,225 windows at the top), not on the whole layout. The
+  top's sample found one V0.M1.AUX.3 marker inside ``u_source2`` at its own
+  (59.868, 34.416) um, which is not mended, so the block is not signed off
+  (README).
+- ASAP7 has no LVS deck. The sign-off's LVS traces the metal to the cells'
+  pins and compares no devices.
+- ASAP7 has one set of extraction rules, so each level has one SPEF, which
+  serves every corner. There is no SPEF for each corner.
+- No test patterns come with the block. The scan chains are checked by
+  shifting a pattern through each of them in simulation of the final
+  netlists.
+- The review case DR-13 across dies (one die reset alone) needs a bench of the
+  board and is not simulated. The board rule under Resets stands in for it.
+- In the top's GDS, each cell that the partition's GDS shares with the top
+  (the kit's cells and the via cells) holds each shape twice, because the
+  stream adds the partition's copy to the cells already read. The masks are
+  the same.
