@@ -57,3 +57,7 @@ the pin shapes, and a cut that falls under an M7 strap could split an array.
 A layout built from such an abstract was neither routed nor checked for DRC,
 and it had no whole sign-off run. The partition's own drop (0.28%) comes on
 top of either figure.
+
+The experiment led to the abstract that the flow now writes, one piece for
+each M7 crossing (run record "pxb_source: the abstract and the timing views"),
+and its make target and script were removed.

@@ -45,3 +45,5 @@ pxb_source-abstract,merida_pxb,groute,-40.6,-1580.7,-11.3,1,,,"top on the partit
 pxb_source-abstract,merida_pxb,final,36.7,0,6.0,,,,"top on the views from plain timing, flow's final report; the release layout"
 merida_pxb-spine-pairs,merida_pxb,final,41.5,0,6.0,,,,"no spine pairs (spine_strap_ratio 1000): sign-off drop check 1.15% VDD, 1.19% VSS"
 merida_pxb-spine-pairs,merida_pxb,final,36.7,0,6.0,,,,"11 spine pairs, the flow: sign-off drop check 0.96% VDD, 0.90% VSS"
+merida_pxb-signoff,merida_pxb,final,40.6,0,5.6,,1,3916,"whole sign-off of the release build: SIGNOFF FAIL, 27 passed, drc (one V0.M1.AUX.3 marker in u_source2) and levels (partition GDS time stamps) failed; power and drop run again with the partition's report: 536.3 mW, 0.96% VDD, 0.90% VSS"
+pxb_source-signoff,pxb_source,final,62.1,0,11.7,,0,8381,"whole sign-off in a clean clone at eight threads: SIGNOFF PASS, 28 passed; release run on the rebuilt files: SIGNOFF PASS, 29 passed"

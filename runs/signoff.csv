@@ -2,20 +2,21 @@ name,figure,value
 merida_pxb,bench_triangle_interval_cycles,3
 merida_pxb,bench_virus_end_ns,2890.4
 merida_pxb,bench_virus_start_ns,670.4
-merida_pxb,cell_area_um2,4063.13
-merida_pxb,core_area_um2,116055
-merida_pxb,die_area_um2,117617
+merida_pxb,cell_area_um2,3916.19
+merida_pxb,core_area_um2,113987
+merida_pxb,die_area_um2,115540
+merida_pxb,die_aspect,2.0009
 merida_pxb,excepted_endpoints,8432
 merida_pxb,exceptions,18
-merida_pxb,hold_slack_ns,0.002344
+merida_pxb,hold_slack_ns,0.005566
 merida_pxb,max_delays_ns,0.7407
 merida_pxb,multicycles,3
 merida_pxb,period_ns,0.7407
-merida_pxb,power_mw,537.298
-merida_pxb,setup_slack_ns,0.003716
-merida_pxb,synth_cells,12921
+merida_pxb,power_mw,536.257
+merida_pxb,setup_slack_ns,0.040598
+merida_pxb,synth_cells,12405
 merida_pxb,timed_endpoints,21679
-merida_pxb,wire_length_um,469428
+merida_pxb,wire_length_um,464553
 pxb_source,bench_triangle_interval_cycles,3
 pxb_source,bench_virus_end_ns,2890.4
 pxb_source,bench_virus_start_ns,670.4
