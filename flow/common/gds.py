@@ -38,5 +38,8 @@ if missing:
     sys.exit(f"gds: no layout for {' '.join(missing)}")
 print(f"gds: {len(empty)} cells without a layout, allowed: {' '.join(empty)}")
 
-design.write(out)
+# no time stamps in the header, so that the same layout always streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+design.write(out, save_options)
 print(f"gds: wrote {out}")

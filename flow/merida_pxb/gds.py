@@ -39,6 +39,8 @@ for name in empty:
     print(f"gds: cell {name} has no layout")
 
 save_options = db.SaveLayoutOptions()
+# no time stamps in the header, so that the same layout always streams to the same bytes
+save_options.gds2_write_timestamps = False
 save_options.select_cell(top.cell_index())
 layout.write(env["GDS_OUT"], save_options)
 print(f"gds: wrote {env['GDS_OUT']} with {len(used)} cells under {top.name}")

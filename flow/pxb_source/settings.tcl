@@ -57,8 +57,9 @@ set hold_margin 5
 set hold_buffer_percent 40
 
 # routing
-# Global routing keeps signals on M2 to M6, and the detailed router may reach M1 for pin access.
-set route_bottom_layer M1
+# Signals route on M2 to M6 and reach the cells' M1 pins through V1 only. A detailed-route M1 wire
+# beside a cell's own M1 over a V0 widens that M1 past the V0 (V0.M1.AUX.3), so M1 stays the cells'.
+set route_bottom_layer M2
 set route_top_layer M6
 # fillers of each threshold flavour in use, since their implants must match the neighbours
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
