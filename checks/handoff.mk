@@ -20,7 +20,7 @@ HANDOFF_SDC_FILES      ?= $(foreach level,pxb_source merida_pxb,\
 # one Liberty view in place of every corner's own
 HANDOFF_VIEW           ?=
 
-# The partition's Liberty must give its routed timing within this figure at every port of the sample.
+# Each level's Liberty must give its routed timing within this figure at every port of the sample.
 HANDOFF_TIMING_LIMIT_PS := 5
 HANDOFF_TIMING_CORNERS  ?= slow fast
 # The top derates the view's delays as those of any cell, 5% late and early, and not its constraints.
@@ -28,6 +28,14 @@ HANDOFF_VIEW_DERATES    := 1.05 0.95
 
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 handoff_view = $(or $(HANDOFF_VIEW),$(handoff_source)/pxb_source_$(1).lib)
+HANDOFF_TOP_VIEW       ?=
+# The top's ports left out of its comparison: die_id (a two-cycle multicycle) and rst_n and trst_n
+# (bounds to their synchronizers that ignore clock latency) hold exceptions that a view can't; the
+# TAP's tdi, tms and tdo are timed against tck (40 ns), and tdo leaves on its falling edge, which
+# the comparison does not read. On the views of the first 2:1 layout, tdi and tms read up to
+# 10.6 ps more setup and hold in the slow view than in the layout.
+HANDOFF_TOP_SKIP := die_id* rst_n trst_n tdi tms tdo
+handoff_top_view = $(or $(HANDOFF_TOP_VIEW),$(handoff_top)/merida_pxb_$(1).lib)
 
 # $(call handoff_check,NAME,COMMAND): a check passes only on its exit status and its own PASS line
 handoff_check = mkdir -p $(HANDOFF_CHECK_BUILD) && { $(2); } > $(HANDOFF_CHECK_BUILD)/$(1).log 2>&1; \
@@ -57,7 +65,8 @@ check-handoff-pieces:
 	  PIECES_LEF=$(HANDOFF_PARTITION_LEF) \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit checks/handoff_pieces.tcl)
 
-# the partition's Liberty against its routed netlist and parasitics, one corner a session
+# Each level's Liberty against its routed netlist and parasitics, one corner a session; the top's
+# routed timing reads the partition's view of the same corner, as the top's views were written.
 check-handoff-liberty:
 	@status=0; $(foreach corner,$(HANDOFF_TIMING_CORNERS),( $(call handoff_check,liberty_$(corner),\
 	  TIMING_DESIGN=pxb_source TIMING_NETLIST=$(handoff_source)/pxb_source.v \
@@ -65,7 +74,16 @@ check-handoff-liberty:
 	  TIMING_LIBS="$(call cell_libs,$(SOURCE_VT),$(call corner_code,$(corner))) $(MACRO_LIBS)" \
 	  TIMING_OUT=$(HANDOFF_CHECK_BUILD)/timing_$(corner).txt $(STA) -no_init -exit checks/handoff_timing.tcl && \
 	  python3 checks/handoff_liberty.py $(call handoff_view,$(corner)) pxb_source \
-	    $(HANDOFF_CHECK_BUILD)/timing_$(corner).txt $(HANDOFF_TIMING_LIMIT_PS) $(HANDOFF_VIEW_DERATES)) ) || status=1;) \
+	    $(HANDOFF_CHECK_BUILD)/timing_$(corner).txt $(HANDOFF_TIMING_LIMIT_PS) $(HANDOFF_VIEW_DERATES)) ) || status=1; \
+	  ( $(call handoff_check,liberty_top_$(corner),\
+	  TIMING_DESIGN=merida_pxb TIMING_NETLIST=$(handoff_top)/merida_pxb.v \
+	  TIMING_SKIP="$(HANDOFF_TOP_SKIP)" \
+	  TIMING_SPEF=$(handoff_top)/merida_pxb.spef TIMING_SDC=constraints/merida_pxb/views.sdc \
+	  TIMING_LIBS="$(call cell_libs,$(TOP_VT),$(call corner_code,$(corner))) $(MACRO_LIBS) \
+	    $(handoff_source)/pxb_source_$(corner).lib" \
+	  TIMING_OUT=$(HANDOFF_CHECK_BUILD)/timing_top_$(corner).txt $(STA) -no_init -exit checks/handoff_timing.tcl && \
+	  python3 checks/handoff_liberty.py $(call handoff_top_view,$(corner)) merida_pxb \
+	    $(HANDOFF_CHECK_BUILD)/timing_top_$(corner).txt $(HANDOFF_TIMING_LIMIT_PS) $(HANDOFF_VIEW_DERATES)) ) || status=1;) \
 	exit $$status
 
 check-handoff-gds:
@@ -101,6 +119,7 @@ check-handoff-bad:
 	$(call handoff_bad_run,check-handoff-link,HANDOFF_PARTITION_LEF=$(HANDOFF_BAD)/pxb_source_no_err.lef); \
 	$(call handoff_bad_run,check-handoff-pieces,HANDOFF_PARTITION_LEF=$(HANDOFF_BAD)/pxb_source_whole.lef); \
 	$(call handoff_bad_run,check-handoff-liberty,HANDOFF_TIMING_CORNERS=slow HANDOFF_VIEW=$(handoff_source)/pxb_source_fast.lib); \
+	$(call handoff_bad_run,check-handoff-liberty,HANDOFF_TIMING_CORNERS=slow HANDOFF_TOP_VIEW=$(handoff_top)/merida_pxb_fast.lib); \
 	$(call handoff_bad_run,check-handoff-gds,HANDOFF_PARTITION_GDS=$(HANDOFF_BAD)/pxb_source_m7.gds); \
 	$(call handoff_bad_run,check-handoff-sdc,HANDOFF_SDC_FILES=$(HANDOFF_BAD)/pxb_source_func.sdc); \
 	exit $$status

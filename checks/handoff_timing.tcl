@@ -12,9 +12,13 @@ read_spef $::env(TIMING_SPEF)
 set_propagated_clock [all_clocks]
 # the reader of the view adds its own uncertainty
 set_clock_uncertainty 0 [all_clocks]
+# Ports are timed against the first clock; ports of any other clock are left out by TIMING_SKIP.
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
-set clock_pins [lmap pin [get_property $clock sources] { get_full_name $pin }]
+set clock_pins {}
+foreach each [all_clocks] {
+  foreach pin [get_property $each sources] { lappend clock_pins [get_full_name $pin] }
+}
 
 # every scalar port, and the first, middle and last bit of each bus
 proc sample {ports} {
@@ -43,6 +47,24 @@ foreach port [all_inputs] {
 }
 set inputs [sample $inputs]
 set outputs [sample [all_outputs]]
+
+# A Liberty view holds a port's arcs without the constraints' exceptions (a multicycle, a bound
+# that ignores clock latency), which the hand-off SDC gives its reader, so the two can't be
+# compared at such a port. TIMING_SKIP names those and the ports of other clocks (glob patterns),
+# and each one left out is printed.
+set skip_patterns [expr {[info exists ::env(TIMING_SKIP)] ? $::env(TIMING_SKIP) : {}}]
+proc skipped {name} {
+  foreach pattern $::skip_patterns { if {[string match $pattern $name]} { return 1 } }
+  return 0
+}
+foreach list {inputs outputs} {
+  set kept {}
+  foreach port [set $list] {
+    set name [get_full_name $port]
+    if {[skipped $name]} { puts "handoff timing: left out $name" } else { lappend kept $port }
+  }
+  set $list $kept
+}
 set_input_delay 0 -clock $clock $inputs
 set_output_delay 0 -clock $clock $outputs
 

@@ -402,7 +402,7 @@ view in ``SHA256SUMS``. The hand-off checks then run on the folder.
        driving cells
      - as for the top
      - abstract stage
-     - ``check-handoff-liberty`` (partition, slow and fast),
+     - ``check-handoff-liberty`` (both levels, slow and fast),
        ``check-handoff-link``, ``check-handoff-run``
    * - netlist
      - routed gate-level Verilog, the partitions as instances
@@ -414,8 +414,7 @@ view in ``SHA256SUMS``. The hand-off checks then run on the folder.
      - one file, from the extraction of the routed layout
      - one file, as for the top
      - final stage
-     - ``check-handoff-liberty`` reads the partition's, ``check-flat-timing``
-       both
+     - ``check-handoff-liberty`` and ``check-flat-timing`` read both
    * - SDC, one for each mode (``func``, ``shift``, ``bist``)
      - flat, with the port budgets resolved against the final clock tree
      - as for the top
@@ -459,12 +458,20 @@ when every one of them fails.
        crossing of its rail, or the pieces of a strap do not abut
      - the same LEF with each strap joined into one shape
    * - ``check-handoff-liberty``
-     - at the slow or fast corner, the partition's Liberty differs by more
-       than 5 ps from the routed partition read by the open timing engine
-       (netlist, SPEF and the views' constraints), in setup, hold or
-       clock-to-output, at every scalar port and the first, middle and last
-       bit of each bus
-     - the fast view given as the slow one
+     - at the slow or fast corner, a level's Liberty differs by more than
+       5 ps from the routed level read by the open timing engine (netlist,
+       SPEF and the views' constraints; the top with the partition's view of
+       the same corner), in setup, hold or clock-to-output, at every scalar
+       port and the first, middle and last bit of each bus. The top's
+       ``die_id``, ``rst_n`` and ``trst_n`` are left out, since their
+       constraints hold exceptions that a view cannot (a two-cycle multicycle,
+       bounds that ignore clock latency), and so are the TAP's ``tdi``,
+       ``tms`` and ``tdo``, timed against ``tck``; ``tdo`` leaves on its
+       falling edge, which the comparison does not read. On the views of the
+       first 2:1 layout, ``tdi`` and ``tms`` read up to 10.6 ps more setup and
+       hold in the slow view than in the layout: pessimistic, against a 40 ns
+       period. Each port left out is printed.
+     - the fast view given as the slow one, for each level
    * - ``check-handoff-gds``
      - the top cell is not the level's name, a layer lies outside the ASAP7
        layers that the level may hold (up to M6 for the partition, up to M9
