@@ -47,3 +47,6 @@ merida_pxb-spine-pairs,merida_pxb,final,41.5,0,6.0,,,,"no spine pairs (spine_str
 merida_pxb-spine-pairs,merida_pxb,final,36.7,0,6.0,,,,"11 spine pairs, the flow: sign-off drop check 0.96% VDD, 0.90% VSS"
 merida_pxb-signoff,merida_pxb,final,40.6,0,5.6,,1,3916,"whole sign-off of the release build: SIGNOFF FAIL, 27 passed, drc (one V0.M1.AUX.3 marker in u_source2) and levels (partition GDS time stamps) failed; power and drop run again with the partition's report: 536.3 mW, 0.96% VDD, 0.90% VSS"
 pxb_source-signoff,pxb_source,final,62.1,0,11.7,,0,8381,"whole sign-off in a clean clone at eight threads: SIGNOFF PASS, 28 passed; release run on the rebuilt files: SIGNOFF PASS, 29 passed"
+pxb_source-m1-free-routing,pxb_source,final,13.6,0,5.9,,0,,"router from M2 (release build), the flow's final report (setup SS, hold FF) with its margins: 0 um of routed M1, 312,095 um of wire"
+pxb_source-signoff,pxb_source,final,58.7,0,9.4,,0,8402,"release build, one make signoff in a clean clone: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed"
+merida_pxb-signoff,merida_pxb,final,30.9,0,2.6,,0,3905,"release build, the same make signoff: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; drop 0.98% VDD, 1.04% VSS; 536.5 mW"
