@@ -27,7 +27,8 @@ measured area, the spine cut and the channels.
      - measured
    * - cells per partition
      - 48,000
-     - 35,567 synthesized, 46,361 placed with scan, tree and repair buffers
+     - 35,567 synthesized, 46,604 in the final layout with scan, tree and
+       repair buffers (fillers, decaps and taps aside; release build)
    * - partition outline
      - 159 x 89 um
      - 149.472 x 84.24 um (12,592 um2), core 148.392 x 83.16 um
@@ -253,12 +254,12 @@ between them.
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - 0.96% (VDD) and 0.90% (VSS) by the sign-off, with the partition's supply pins in pieces
+     - 0.98% (VDD) and 1.04% (VSS) by the sign-off of the release build, with the partition's supply pins in pieces
        (IR drop description); 1.85% and 1.83% by ``make check-top-drop``
    * - whole die
      - from the bumps to any rail
      - 2.4%
-     - at most 1.24% (the two levels' worst added)
+     - at most 1.32% (the two levels' worst added)
 
 The virus power was first estimated at about 1.3 W/mm2, about 170 mW over the
 planned 510 x 255 um die or 270 mA at 0.63 V, with 64.8 mW in the 48 macros
@@ -290,8 +291,8 @@ it.
      - measured
    * - skew over both levels
      - at most 120 ps
-     - 68.8 ps at SS and 46.5 ps at FF, the spread of clock arrival over every register and macro
-       clock pin, flat, without uncertainty or derate
+     - 75.7 ps at SS and 53.3 ps at FF, the spread of clock arrival over every register and macro
+       clock pin, flat, without uncertainty or derate (release build)
    * - partition insertion delay
      - set by the partition's tree
      - 175 to 226 ps at SS, 104 to 133 ps at FF

@@ -44,10 +44,10 @@ buffer trunk along the spine to the die's centre, and a tree from there
 reaches the six partition clock pins and the spine registers. The top tree is
 balanced against the insertion delay of each partition, and the skew over
 every register of both levels is at most 120 ps. In the final layouts the
-clock reaches every register and macro clock pin of both levels between 478.6
-and 547.3 ps after the ``clk`` pin at the slow corner and between 270.8 and
-317.2 ps at the fast corner, read flat without uncertainty or derate, so the
-skew over both levels is 68.8 ps and 46.5 ps.
+clock reaches every register and macro clock pin of both levels between 482.0
+and 557.7 ps after the ``clk`` pin at the slow corner and between 276.7 and
+330.0 ps at the fast corner, read flat without uncertainty or derate, so the
+skew over both levels is 75.7 ps and 53.3 ps (release build, README).
 
 Every crossing between ``clk`` and ``tck`` passes a two-flop synchronizer or is
 qualified by one. Each crossing is bounded to 740.7 ps with no hold check, and
@@ -243,15 +243,15 @@ and the board comes on top of it.
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - 0.96%, 0.90%
+     - 0.98%, 1.04%
    * - whole block
      - from the bumps to any rail
      - 2.4%
-     - 1.24% (the two levels' worst added)
+     - 1.32% (the two levels' worst added)
 
 The final figures are those of the sign-off's drop check at each level. The
 power at the virus workload is 85.3 mW a partition and 24.6 mW for the top's
-own cells, 536.3 mW in all, at 0.7 V. These figures rest on the specification's register file power (1.5 mW
+own cells, 536.5 mW in all, at 0.7 V. These figures rest on the specification's register file power (1.5 mW
 per ``fakeregfile_128x64`` and 1.2 mW per ``fakeregfile_64x64``) and are
 estimates.
 
@@ -354,15 +354,15 @@ Timing results
    * - figure
      - final layouts
    * - top setup slack at 740.7 ps, slow corner, every mode
-     - +40.6 ps
+     - +30.9 ps
    * - top hold slack, fast corner, every mode
-     - +5.6 ps
+     - +2.6 ps
    * - partition setup slack, slow corner, every mode
-     - +62.1 ps
+     - +58.7 ps
    * - partition hold slack, fast corner, every mode
-     - +11.7 ps
+     - +9.4 ps
    * - setup and hold slack read flat over both levels
-     - +40.5 ps and +11.9 ps
+     - +30.2 ps and +9.4 ps
 
 Views
 -----
@@ -484,6 +484,12 @@ when every one of them fails.
      - the partition's ``func`` SDC with the port ``geo_kpar`` named
        ``geo_kparity``
 
+On the release build (README, Release 1.0), ``make handoff`` passed every
+check. Each Liberty view lay within 1 ps of its level's routed timing: the
+partition's within 0.68 ps at the slow corner and 0.24 ps at the fast one,
+the top's within 0.89 ps and 0.67 ps, all in clock-to-output. ``make
+check-handoff-bad`` saw each check fail on its bad input there.
+
 Besides the layers of the kit's cells and the routing layers, each GDS holds
 two layers that make no mask: the die area (235/0) and the partition's soft
 placement blockages (31/0), both taken from the DEF. The chip's merge can drop
@@ -499,10 +505,12 @@ Known limits
   are empty and are filled at the chip's merge. Their power is the
   specification's estimate, so the power and drop figures are estimates.
 - The sign-off's DRC runs on a sample of windows (36 of 135 windows in the
-  partition, 245 of 1,225 windows at the top), not on the whole layout. The
-  top's sample found one V0.M1.AUX.3 marker inside ``u_source2`` at its own
-  (59.868, 34.416) um, which is not mended, so the block is not signed off
-  (README).
+  partition, 245 of 1,225 windows at the top), not on the whole layout, and
+  passes on both samples of the release build. An earlier top's sample found
+  a V0.M1.AUX.3 marker inside a partition, where an M1 wire of the
+  partition's router lay beside a cell's own M1; the partition's router now
+  starts at M2 (README, Release 1.0). Windows that no sample drew are not
+  checked.
 - ASAP7 has no LVS deck. The sign-off's LVS traces the metal to the cells'
   pins and compares no devices.
 - ASAP7 has one set of extraction rules, so each level has one SPEF, which

@@ -33,6 +33,10 @@ straps, and one more M6 pair over the top rows.
      - 0.280% (1.96 mV)
      - 0.274% (1.92 mV)
      - +62.1 ps, +11.7 ps
+   * - after, release build (signals off M1)
+     - 0.280% (1.96 mV)
+     - 0.274% (1.92 mV)
+     - +58.7 ps, +9.4 ps
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +103,11 @@ each partition's current at 280 points a rail, where the top delivers it.
        make signoff from a clean clone; the top's drop as the sign-off and
        the own check read it"
    * - at the middle of each designed piece (sign-off)
-     - 0.96
-     - 0.90
-     - leaf clock buffers at the spine's ends (``clkbuf_leaf_76_clk_trunk_2`` at
-       430.87, 93.15 um on VDD)
-     - the release build's power and drop checks (README, Release 1.0)
+     - 0.98
+     - 1.04
+     - the leaf clock buffer ``clkbuf_leaf_55_clk_trunk_2`` at the spine's
+       east end (429.68, 146.61 um), on both rails
+     - whole sign-off of the release build (README, Release 1.0)
    * - spread by the layout tool's solver over every crossing (``make
        check-top-drop``)
      - 1.85
@@ -111,12 +115,14 @@ each partition's current at 280 points a rail, where the top delivers it.
      - the partitions' pins (``u_source5`` on VDD, ``u_source0`` on VSS)
      - own check on the same layout
 
-The own check reads about 0.9 points more than the sign-off's check. The
-two solvers read the same layout, powers, feed points and sheet resistances,
-and at the top's own cells they agree within 1 mV on average (the own check
-1.34 times the sign-off's). The gap lies at the partitions: the own check
-reads 12.9 mV at ``u_source5``'s supply pins, where the sign-off's check reads
-3.9 mV. The sign-off's check draws each partition's current at the middle of
+The own check reads about 0.8 to 0.9 points more than the sign-off's check.
+The two solvers read the same layout, powers, feed points and sheet
+resistances. On the previous release build, which the comparison below was
+made on, they agreed within 1 mV on average at the top's own cells (the own
+check 1.34 times the sign-off's), and the gap lay at the partitions: the own
+check read 12.9 mV at ``u_source5``'s supply pins, where the sign-off's check
+read 3.9 mV. The release build's own check reads the same 12.9 mV there; the
+cell-by-cell comparison was not repeated on it. The sign-off's check draws each partition's current at the middle of
 each of its 560 pieces, on M6, and the layout tool's solver spreads it over
 the nodes of the pin shapes by its own rule, and reports the block at its
 worst node, near the partition's middle. Neither solver's model of a
@@ -160,10 +166,15 @@ and one at the link registers of the west end (x = 8.4 um).
      - 0.899%
      - +36.7 ps (sign-off +40.6 ps)
      - +6.0 ps (sign-off +5.6 ps)
-     - the release build's power and drop checks (README, Release 1.0)
+     - the previous release build's power and drop checks
 
 The slack is the flow's final report of each layout, and the sign-off's
-reading of the release layout stands beside it. The clock buffers were not spread apart,
+reading of the layout with the pairs stands beside it. Both runs, and the
+maps below, are of the previous partition layout, whose router still drew
+on M1. The release build (README, Release 1.0), with the partition routed
+from M2 and its new views, keeps the same 11 pairs and reads 0.977% VDD and
+1.035% VSS, worst at ``clkbuf_leaf_55_clk_trunk_2``, with +29.0 ps setup
+and +4.2 ps hold in the flow (sign-off +30.9 ps and +2.6 ps). The clock buffers were not spread apart,
 since the pairs alone cleared the hot spots, and the tree is left as the
 builder placed it.
 

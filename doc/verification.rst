@@ -411,7 +411,8 @@ Results
 
 The last run read the final layouts of both levels of the release build
 (README, Release 1.0), with the parasitics that their flows extract, and the
-drop and power files of the top's whole sign-off run.
+drop and power files of both levels' whole sign-off runs, in the same make
+run.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +435,7 @@ drop and power files of the top's whole sign-off run.
      - pass, see below
    * - ``check-vt``
      - final top and partition
-     - pass, no SLVT cells (247,131 RVT and 61,585 LVT in the die)
+     - pass, no SLVT cells (247,641 RVT and 62,645 LVT in the die)
    * - ``check-top-floorplan``
      - final top, partition abstract
      - pass, 480.816 x 240.3 um (aspect 2.0009), channels 8.208 um, 3,360
@@ -445,8 +446,7 @@ drop and power files of the top's whole sign-off run.
        with the vertex macro fault
    * - ``check-ir``
      - whole sign-off runs of both levels
-     - pass, maps and hot spots of both levels; the top's from the power and
-       drop checks run with the partition's own power (README, Release 1.0)
+     - pass, maps and hot spots of both levels
    * - ``check-top-drop``
      - final top, the sign-off's powers
      - pass, 1.845% VDD and 1.833% VSS, worst at the partitions' pins
@@ -468,18 +468,18 @@ arrivals.
    * - figure
      - value
    * - setup slack, ``func`` and ``bist``, slow
-     - 40.5 ps
+     - 30.2 ps
    * - setup slack, ``shift``, slow
-     - 508.0 ps
+     - 466.9 ps
    * - hold slack, slow and fast
-     - 50.2 ps and 15.2 ps (``func``, ``bist``), 33.7 ps and 11.9 ps
+     - 43.7 ps and 11.5 ps (``func``, ``bist``), 29.0 ps and 9.4 ps
        (``shift``)
    * - clock skew over the hierarchy, ``clk``
-     - 68.8 ps at SS (478.6 to 547.3 ps), 46.5 ps at FF (270.8 to 317.2 ps)
+     - 75.7 ps at SS (482.0 to 557.7 ps), 53.3 ps at FF (276.7 to 330.0 ps)
    * - clock skew over the hierarchy, ``tck``
-     - 20.4 ps at SS, 10.6 ps at FF
+     - 31.7 ps at SS, 16.8 ps at FF
    * - launch-to-capture skew with uncertainty and derates
-     - 103.7 ps (setup), 74.8 ps (hold)
+     - 104.8 ps (setup), 87.7 ps (hold)
 
 An earlier reading took the layout stages' own constraints hook, whose extra
 margins read the partition about 65 ps worse than the sign-off does, and
