@@ -121,5 +121,7 @@ check-handoff-bad:
 	$(call handoff_bad_run,check-handoff-liberty,HANDOFF_TIMING_CORNERS=slow HANDOFF_VIEW=$(handoff_source)/pxb_source_fast.lib); \
 	$(call handoff_bad_run,check-handoff-liberty,HANDOFF_TIMING_CORNERS=slow HANDOFF_TOP_VIEW=$(handoff_top)/merida_pxb_fast.lib); \
 	$(call handoff_bad_run,check-handoff-gds,HANDOFF_PARTITION_GDS=$(HANDOFF_BAD)/pxb_source_m7.gds); \
+	$(call handoff_bad_run,check-handoff-gds,HANDOFF_PARTITION_GDS=$(HANDOFF_BAD)/pxb_source_layer31.gds); \
+	$(call handoff_bad_run,check-handoff-gds,HANDOFF_TOP_GDS=$(HANDOFF_BAD)/merida_pxb_doubled.gds); \
 	$(call handoff_bad_run,check-handoff-sdc,HANDOFF_SDC_FILES=$(HANDOFF_BAD)/pxb_source_func.sdc); \
 	exit $$status

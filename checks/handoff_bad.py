@@ -6,6 +6,8 @@ usage: handoff_bad.py HANDOFF_DIR OUT
   pxb_source_no_err.lef   the partition's LEF without its pin err
   pxb_source_whole.lef    the same LEF with the pieces of each supply strap joined into one shape
   pxb_source_m7.gds       the partition's GDS with an M7 shape in its top cell
+  pxb_source_layer31.gds  the partition's GDS with a shape on 31/0, which the kit does not define
+  merida_pxb_doubled.gds  the top's GDS with the shapes of one standard cell, the first by name, added again
   pxb_source_func.sdc     the partition's func SDC with the port geo_kpar named geo_kparity
   handoff/                the hand-off folder, linked, but with pxb_source_no_err.lef as the
                           partition's LEF and its SHA256SUMS renewed
@@ -55,6 +57,22 @@ def main(handoff, out):
     top = layout.top_cell()
     top.shapes(layout.layer(70, 0)).insert(db.DBox(10.0, 10.0, 10.544, 40.0))
     layout.write(os.path.join(out, f"{PARTITION}_m7.gds"))
+
+    layout = db.Layout()
+    layout.read(os.path.join(source, f"{PARTITION}.gds"))
+    layout.top_cell().shapes(layout.layer(31, 0)).insert(db.DBox(10.0, 10.0, 15.0, 40.0))
+    layout.write(os.path.join(out, f"{PARTITION}_layer31.gds"))
+
+    layout = db.Layout()
+    layout.read(os.path.join(handoff, TOP, f"{TOP}.gds"))
+    top = layout.top_cell()
+    names = sorted(layout.cell(index).name for index in top.called_cells())
+    cell = layout.cell(next(name for name in names if "_ASAP7_" in name))
+    for index in layout.layer_indexes():
+        copy = db.Shapes()
+        copy.insert(cell.shapes(index))
+        cell.shapes(index).insert(copy)
+    layout.write(os.path.join(out, f"{TOP}_doubled.gds"))
 
     with open(os.path.join(source, f"{PARTITION}_func.sdc")) as handle:
         sdc = handle.read()

@@ -475,9 +475,14 @@ when every one of them fails.
    * - ``check-handoff-gds``
      - the top cell is not the level's name, a layer lies outside the ASAP7
        layers that the level may hold (up to M6 for the partition, up to M9
-       for the top), a cell other than the register files is empty, or the
-       partition inside the top's GDS differs from the partition's own GDS
-     - the partition's GDS with an M7 shape in its top cell
+       for the top), a cell other than the register files is empty, a cell
+       holds the same shape twice on a layer more often than the kit's own
+       layout of that cell does, or the partition inside the top's GDS
+       differs from the partition's own GDS in the shape count or merged
+       area of a cell on any layer
+     - the partition's GDS with an M7 shape in its top cell, the partition's
+       GDS with a shape on 31/0, and the top's GDS with the shapes of one
+       standard cell added to it again
    * - ``check-handoff-sdc``
      - reading a level's SDC on its netlist gives any warning or error, such
        as an object that matches nothing, or the SDC sources another file
@@ -490,10 +495,14 @@ partition's within 0.68 ps at the slow corner and 0.24 ps at the fast one,
 the top's within 0.89 ps and 0.67 ps, all in clock-to-output. ``make
 check-handoff-bad`` saw each check fail on its bad input there.
 
-Besides the layers of the kit's cells and the routing layers, each GDS holds
-two layers that make no mask: the die area (235/0) and the partition's soft
-placement blockages (31/0), both taken from the DEF. The chip's merge can drop
-them.
+Each GDS holds only layers of the kit: those of the kit's cells, the routing
+layers and the die area on 235/0, which is the ``DIEAREA`` layer of the kit's
+LEF/DEF layer map and makes no mask. The streams do not read the DEF's soft
+placement blockages, which have no layer in the kit. The top's stream reads
+the kit's cell GDS before the partition's GDS and skips every cell that is
+already filled, so the cells and vias that both levels use are filled once.
+The partition's cell, which the top's DEF leaves empty, is filled from the
+partition's GDS.
 
 Known limits
 ------------
@@ -520,7 +529,3 @@ Known limits
   netlists.
 - The review case DR-13 across dies (one die reset alone) needs a bench of the
   board and is not simulated. The board rule under Resets stands in for it.
-- In the top's GDS, each cell that the partition's GDS shares with the top
-  (the kit's cells and the via cells) holds each shape twice, because the
-  stream adds the partition's copy to the cells already read. The masks are
-  the same.

@@ -336,14 +336,16 @@ Each check was run once on an input that it must reject.
        all six are expected in the bench's own faulted phase, and the runs
        with the injected fault miss it
    * - ``check-handoff`` (``make check-handoff-bad``)
-     - six inputs made from the hand-off folder: a partition LEF that is not
+     - eight inputs made from the hand-off folder: a partition LEF that is not
        the one the top's sign-off read, a LEF without the pin ``err``, the
        supply pieces joined into whole straps, the fast view given as the
-       slow one, an M7 shape added to the partition's GDS, and an SDC that
-       names ``geo_kparity``
+       slow one, an M7 shape added to the partition's GDS, a shape on 31/0
+       added to the partition's GDS, the shapes of ``AND2x2_ASAP7_75t_L``
+       added again in the top's GDS, and an SDC that names ``geo_kparity``
      - every check fails on its input: view digest, link (``err`` missing in
        the LEF), pieces (one whole shape), Liberty (late arrival off by
-       168 ps), GDS (layer 70/0 unexpected), SDC (port not found)
+       168 ps), GDS (layer 70/0 unexpected, layer 31/0 not a layer of the
+       kit, ``AND2x2_ASAP7_75t_L`` repeats its shapes), SDC (port not found)
    * - ``check-vt``
      - copy of the partition's netlist with every second cell made SLVT
      - fails: 50.00% in the partition and 45.12% in the die

@@ -14,6 +14,9 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = lefs.split()
 config.read_lef_with_def = False
+# The DEF's soft placement blockages would land on the first free layer number, which the kit does
+# not define, so they are not read. The reader warns that purpose BLOCKAGE has no mapping.
+config.produce_placement_blockages = False
 
 # the cells' own layouts stand in for their LEF outlines
 cell_layouts = []

@@ -13,6 +13,8 @@ config = options.lefdef_config
 # LEF paths would count from the DEF's folder, so they are made absolute.
 config.lef_files = [os.path.abspath(path) for path in env["GDS_LEFS"].split()]
 config.read_lef_with_def = False
+# soft placement blockages are no layer of the kit
+config.produce_placement_blockages = False
 # Macros come in as empty cells, which the GDS files below fill.
 config.macro_resolution_mode = 2
 options.lefdef_config = config
@@ -24,7 +26,10 @@ if top is None:
     sys.exit("gds: the DEF gave no single top cell")
 
 gds_options = db.LoadLayoutOptions()
-gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
+# The partition's GDS brings the kit's cells and the DEF's vias again under the same names, so a
+# cell that is already filled keeps its shapes and the new copy is skipped. The partition itself is
+# still the DEF's empty cell, which the reader fills.
+gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in env["GDS_CELLS"].split():
     if os.path.exists(path):
         layout.read(path, gds_options)
