@@ -55,7 +55,7 @@ layout-gate-top: final-top
 CI_CHECKS := layout-gate-source bench-source bench-top early-source check-floorplan-source prove-source \
   early-top check-ci-top-floorplan prove-top layout-gate-top check-ci-bist
 
-check-ci-top-floorplan: floorplan-top
+check-ci-top-floorplan: floorplan-top check-bumps-top
 	$(MAKE) check-top-floorplan TOP_FLOORPLAN_DEF=$(TOP_BUILD)/floorplan/merida_pxb.def \
 	  TOP_FLOORPLAN_LEF=$(PARTITION_LEF)
 
@@ -87,7 +87,7 @@ signoff-source: abstract-source
 	  $(BUILD)/signoff/pxb_source/report.json,\
 	  $(SIGNOFF) run signoff/pxb_source.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
 
-signoff-top: final-top signoff-source
+signoff-top: final-top signoff-source check-bumps-top
 	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff: signoff-top

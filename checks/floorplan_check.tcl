@@ -20,12 +20,29 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} { lappend macros $inst }
-  if {![$inst isPlaced]} { fail "[$inst getName] is not placed" }
 }
 set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
-lassign $utilization_limits low high
+
+# The floorplan stage's netlist gives the starting utilization, and nothing is placed yet.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
+  lassign $utilization_limits low high
+  puts [format "floorplan check: starting utilization %.2f%% (%.1f um2 of cells, taps, end caps and macros on a %.1f um2 core)" \
+    [expr {100 * $utilization}] [expr {$used / $dbu / $dbu}] [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
+  if {$utilization < $low || $utilization > $high} {
+    puts [format "FAIL starting utilization %.2f%% outside %.1f to %.1f%%" [expr {100 * $utilization}] \
+      [expr {100 * $low}] [expr {100 * $high}]]
+    exit 1
+  }
+  puts "floorplan check: pass"
+  exit 0
+}
+
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { fail "[$inst getName] is not placed" }
+}
+lassign $placed_utilization_limits low high
 if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
+  fail [format "placed utilization %.3f outside %.2f to %.2f" $utilization $low $high]
 }
 
 # macros: pins west or east, a soft keep-out of pin_edge_room on the pin edge, and no cell in their halo
@@ -94,6 +111,13 @@ foreach port [$block getBTerms] {
     default { set wanted bottom }
   }
   if {[side $box] ne $wanted} { fail "$name is on the [side $box] edge, not the $wanted edge" }
+  if {$wanted eq "bottom"} {
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {abs($centre - $middle) > $spine_pin_span / 2 * $dbu} {
+      fail "$name is [format %.2f [um [expr {$centre - $middle}]]] um off the middle, outside the spine pin span"
+    }
+  }
   if {$name eq "clk"} {
     set middle [expr {([$die xMin] + [$die xMax]) / 2}]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -162,7 +186,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 if {[$block findBTerm scan_in\[$scan_chains\]] ne "NULL"} { fail "more scan ports than the $scan_chains chains" }
 
-puts [format "floorplan check: utilization %.1f%%, %d macros, %d of %d scan chains complete" \
+puts [format "floorplan check: placed utilization %.1f%%, %d macros, %d of %d scan chains complete" \
   [expr {100 * $utilization}] [llength $macros] $complete $scan_chains]
 if {[llength $failures]} {
   foreach text [lrange $failures 0 49] { puts "FAIL $text" }

@@ -8,7 +8,9 @@ Fails (exit 1) when:
   edge strip is wider than 10 um, or the partitions' origins do not stand a whole number of M7
   strap pitches apart;
 - a supply-pin piece of any placed partition holds no M6-to-M7 via array of its rail, or two,
-  or an array does not lie whole inside one piece.
+  or an array does not lie whole inside one piece;
+- a pin is off its edge: geometry pins north (geo0 to geo2) or south (geo3 to geo5) within their
+  partition's width, rasterizer pins east, and every other pin west, east and west within the spine.
 
 Usage: top_floorplan.py TOP.def PARTITION.lef TOP.limits.toml PARTITION.limits.toml PITCH_UM
 """
@@ -181,6 +183,41 @@ for name, (px, py, orient) in sorted(placed.items()):
         checked += len(shapes)
 notes.append(f"{checked} supply-pin pieces over 6 partitions, "
              f"{len(pieces['VDD'])} VDD and {len(pieces['VSS'])} VSS a partition")
+
+# pins: geometry straight out from its partition on the north (0 to 2) or south (3 to 5) edge,
+# rasterizers east, all others west, and the east and west pins within the spine
+pins = {}
+section = re.search(r'\nPINS \d+ ;(.*?)\nEND PINS', text, re.S)
+if not section:
+    sys.exit(f"top floorplan: no PINS in {top_def}")
+for entry in section.group(1).split(';'):
+    m = re.search(r'-\s+(\S+)\s+\+\s+NET.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', entry, re.S)
+    if m:
+        pins[m.group(1)] = (int(m.group(2)) / units, int(m.group(3)) / units)
+if not pins:
+    sys.exit(f"top floorplan: no placed pin in {top_def}")
+spine_low = max(py + part_h for _, py, _ in placed.values() if py < y0 + die_h / 2)
+spine_high = min(py for _, py, _ in placed.values() if py > y0 + die_h / 2)
+edge = 1.0
+sides = {}
+for name, (px, py) in sorted(pins.items()):
+    side = ('west' if px <= x0 + edge else 'east' if px >= x1 - edge else
+            'south' if py <= y0 + edge else 'north' if py >= y1 - edge else 'inside')
+    sides[side] = sides.get(side, 0) + 1
+    geometry = re.match(r'geo(\d)_', name)
+    if geometry:
+        source = int(geometry.group(1))
+        wanted = 'north' if source < 3 else 'south'
+        sx = placed[f'u_source{source}'][0]
+        if side == wanted and not sx <= px <= sx + part_w:
+            fail(f"pin {name} at x {px:.3f} stands outside u_source{source}")
+    else:
+        wanted = 'east' if name.startswith('ras') else 'west'
+        if side == wanted and not spine_low < py < spine_high:
+            fail(f"pin {name} at y {py:.3f} lies outside the spine ({spine_low:.3f} to {spine_high:.3f})")
+    if side != wanted:
+        fail(f"pin {name} is on the {side} edge, not the {wanted} edge")
+notes.append(f"{len(pins)} pins: " + ", ".join(f"{count} {side}" for side, count in sorted(sides.items())))
 
 for line in notes:
     print(f"top floorplan: {line}")

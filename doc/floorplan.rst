@@ -14,61 +14,115 @@ came to.
 Outline
 -------
 
-The specification's outline is a 2:1 rectangle of at most 119,000 um2, with
-partitions of at most 12,720 um2 that start at 66% utilization, and plain
+The specification's outline is a 2:1 rectangle of at most 133,000 um2, with
+partitions of at most 14,900 um2 that start at 66% utilization, and plain
 channels of at most 10 um. The outline is derived below from the partition's
-measured area, the spine cut and the channels.
+starting utilization, the top's M7 strap pitch, the channels and the spine.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - planned
-     - measured
-   * - cells per partition
-     - 48,000
-     - 35,567 synthesized, 46,604 in the final layout with scan, tree and
-       repair buffers (fillers, decaps and taps aside; release build)
+     - release 1.0
+     - release 1.1
    * - partition outline
      - 159 x 89 um
-     - 149.472 x 84.24 um (12,592 um2), core 148.392 x 83.16 um
-   * - partition utilization
+     - 149.472 x 84.24 um (12,592 um2)
+     - 157.68 x 92.88 um (14,645 um2)
+   * - partition core
+     -
+     - 148.392 x 83.16 um (12,340 um2)
+     - 156.6 x 91.8 um (14,376 um2)
+   * - starting utilization
      - 66%
-     - 67.8% synthesized (8,372 um2 on a 12,340 um2 core), 77% with scan
-       flops and taps, 85% routed
+     - 77.0%
+     - 66.1%
+   * - partitions' origins apart
+     -
+     - 157.68 um (15 M7 pitches of 10.512 um)
+     - 165.888 um (16 M7 pitches of 10.368 um)
    * - channels between partitions
      - 8 um
+     - 8.208 um
      - 8.208 um
    * - die ends (west, east)
      - 8 um
      - 7.776 um, 8.208 um
+     - 7.776 um, 8.208 um
    * - north and south edge strips
      - 8 um
      - 6.204 um and 6.216 um
+     - 3.78 um each
    * - spine height
      - 60 um
      - 59.40 um
+     - 59.40 um
    * - die outline
      - 510 x 255 um
-     - 480.816 x 240.3 um (115,540 um2, width over height 2.0009)
+     - 480.816 x 240.3 um (115,540 um2)
+     - 505.44 x 252.72 um (127,735 um2)
 
-The partition holds about 36,000 synthesized cells and eight macros: four
-``fakeregfile_128x64`` of 8.36 x 33.6 um for the vertex buffer and four
-``fakeregfile_64x64`` of 8.36 x 28.0 um for the tags. Its core is set from the
-synthesized area at 66% utilization, 2,748 sites by 308 rows (148.392 x 83.16
-um), with a 0.54 um margin all round. It was sized on the netlist of the RTL
-freeze (8,137 um2), and the current netlist fills it to 67.8%.
+Partition
+~~~~~~~~~
 
-The die's width follows from the partitions. Three partitions stand in a row,
-and their origins stand 157.68 um apart, which is 15 pitches of the top's M7
-supply pairs (10.512 um) and 365 steps of the 0.432 um grid on which a
-partition's tracks line up with the top's. The channels are then 157.68 -
-149.472 = 8.208 um wide. With 7.776 um at the west end and 8.208 um at the east
-end, the width is 3 x 149.472 + 2 x 8.208 + 7.776 + 8.208 = 480.816 um.
+The starting utilization is the floorplan stage's own figure: every cell of
+the netlist that enters placement over the core area. That netlist holds the
+synthesized cells with the 13,981 scan flops already swapped in, the eight
+register files, the taps and the end caps, 9,502 um2 in all (9,507 um2 on the
+1.1 core, which has more rows and so more end caps). At 66% that needs a core
+of 14,400 um2. The release 1.0 core was sized from the synthesized netlist
+before the scan swap, so it started at 77.0%, and global placement had to
+raise its target density from 0.72 to 0.84.
 
-The height is half the width, rounded to whole rows of 0.27 um, so 890 rows or
-240.3 um. Two partitions take 168.48 um of it. The rest is shared by the spine
-and the two edge strips.
+The core's width is fixed by the top. The partitions' origins stand 16 M7
+strap pitches apart (165.888 um, below), and a channel of at least 8 um leaves
+at most 157.888 um for the partition. The partition's width is kept on the
+0.432 um grid, so 157.68 um (365 steps), which is a core of 156.6 um (2,900
+sites) with the 0.54 um margin on both sides. The rows are the even count
+nearest to the cell area over 0.66 and the core width: 14,400 / 156.6 = 92 um,
+so 340 rows of 0.27 um, 91.8 um. The core of 156.6 x 91.8 um holds 14,376 um2
+and starts at 66.1%, and the partition is 157.68 x 92.88 um, 14,645 um2.
+
+The window of 65.5 to 66.5% holds 9,416 to 9,560 um2 of cells on this core,
+so the outline has about 53 um2 (0.6%) of room for a larger netlist. It is set
+for the owner queue depth of 7. A depth of 6 takes about 1,200 scan flops out
+and starts near 63%, which needs a new outline. Two more rows are the most
+that the top's edge strips can give up (section Top).
+
+The macro plan keeps its order for the new shape. The vertex macro pairs
+stand against the north edge, 29.7 um in from the west and east core edges
+(the 1.0 side room of 28.08 um scaled with the width), and the tag row stays
+centred below them with its 15 um channels. The extra 8.6 um of height falls
+between the tag row and the south edge, where the owner queues and the flit
+output face the spine. The spine pins keep their 80 um span at the middle of
+the south edge, and the M6 straps keep their 4.32 um pitch over the wider
+core.
+
+Top
+~~~
+
+The partitions' origins must stand a whole number of the top's M7 strap
+pitches apart, so that each of the six placements sees the M7 pairs at the
+same places of its outline and one supply-pin abstract serves them all. They
+must also lie on the 0.432 um grid, the least common multiple of the site
+width (54 nm) and the M1, M3 and M5 track pitches (36 and 48 nm), so that
+the partition's tracks line up with the top's. The 1.0 pitch of 10.512 um
+meets that grid only at multiples of three pitches, and 15 pitches (157.68
+um) are too short for the 157.68 um partition with a channel. The pitch is
+therefore 10.368 um, 162 tracks of the 64 nm M7 grid, whose 16 pitches
+(165.888 um) are 384 steps of the 0.432 um grid. Every pair then stands
+on an M7 track, at the same place in every partition, where the 1.0 pairs
+were snapped by up to half a track each. Fifteen pairs cross a partition,
+over its M6 straps about 4.9 um inside both ends. The alignment holds in x.
+In y the partitions' origins lie on the row grid, and their M4 tracks can lie
+up to 36 nm off the top's, which the router takes up at the pins.
+
+With 7.776 um at the west end and 8.208 um at the east end, the width is
+7.776 + 2 x 165.888 + 157.68 + 8.208 = 505.44 um. The height is half the
+width, 936 rows or 252.72 um, and the die holds 127,735 um2. Two partitions
+take 185.76 um of the height, so 66.96 um remain for the spine and the two
+edge strips.
 
 .. list-table:: Height of the die
    :header-rows: 1
@@ -76,33 +130,23 @@ and the two edge strips.
    * - part
      - height
    * - south edge strip
-     - 6.216 um
+     - 3.78 um
    * - south partitions
-     - 84.24 um
+     - 92.88 um
    * - spine
      - 59.40 um
    * - north partitions
-     - 84.24 um
+     - 92.88 um
    * - north edge strip
-     - 6.204 um
+     - 3.78 um
    * - die
-     - 240.3 um
+     - 252.72 um
 
-The edge strips hold only the geometry ports' input buffers and the wires that
-run straight from each port pin into its partition pin. In the last layout of
-the 244.62 um tall die their cells took 1.5% of the strips' area, so the strips
-give up the 4.3 um that the 2:1 outline takes from the height, and the spine
-keeps nearly all of its 60 um. The spine cut needs about 44 um (section Spine),
-so 15 um remain for the crossbar's local wiring, the clock trunk and the
-straps. A spine of 55.6 um, with the 4.3 um taken from it, was also routed
-globally. Both heights were first tried with the M7 pairs off the routing
-grid, and there the grid, not the height, decided the result (run record
-"merida_pxb: a 2:1 outline").
-
-A second way was set against this one: a partition reshaped to about 152.5 x
-82.7 um, with the spine kept at 60 um. With the partitions' origins on the M7
-pitch, that shape leaves channels of about 5 um, and it needs a new partition
-layout and sign-off. It was not built, since the strips alone give the height.
+The spine's height is set by its cut and its own cells (section Spine), and
+the edge strips take what is left. Each strip holds 8 rows of the top's cells
+between the die's core margin and the row halo of the partitions. In 1.0 the
+geometry ports' buffers filled 1.5% of the 6.2 um strips, about 3% of the
+3.78 um ones.
 
 Partitions
 ----------
@@ -144,12 +188,13 @@ typical view only.
    * - east
      - ``scan_out``
 
-Scan inputs and outputs stand on the west and east edges, at the spine side.
-In the north row the chains run from one partition to the next along the row.
-The top chains the partitions in the order 0, 1, 2, 5, 4, 3, so in the south
-row each hop (2 to 5, 5 to 4 and 4 to 3) runs 214 to 307 um along the spine
-edge, 16 wires a hop. They are counted among the control wires of the spine
-cut.
+Scan inputs and outputs stand on the west and east edges, chain j at the
+height of its band, spread over the edge. In the north row the chains run
+from one partition to the next across the channels. The top chains the
+partitions in the order 0, 1, 2, 5, 4, 3, so in the south row the hops 5 to 4
+and 4 to 3 run from a partition's east edge to its western neighbour's west
+edge, 323.6 um, and the hop 2 to 5 crosses the spine at the east column, 16
+wires a hop. They are counted among the control wires of the spine cut.
 
 Spine
 -----
@@ -194,6 +239,38 @@ cut is proven by the global and detailed route rather than by this count. The
 global route of the 59.4 um spine overflows on a few edges at the crossbar
 only, and the detailed route is clean (run record "merida_pxb: a 2:1
 outline").
+
+The spine's height is the sum of what the cut and the spine's own cells
+need, since the crossbar's cells and their local wires take the lower tracks
+of the height in which they stand. The cut needs 41 um. The spine's cells
+came to 3,802 um2 in the release 1.0 layout (tree, repair and hold buffers
+included, fillers and taps aside), which at the placement density of 0.55
+over the 503 um of spine rows need 13.7 um. That gives 55 um. The spine keeps
+the 59.4 um of release 1.0, 4.7 um above the sum, because that height was
+routed and timed with the same cut and the same cells, and a lower spine was
+never routed with the M7 pairs on the grid. The edge strips take the
+remaining 7.56 um.
+
+.. list-table:: Spine utilization, own cells over the spine's rows
+   :header-rows: 1
+
+   * - layout
+     - spine rows
+     - own cells
+     - utilization
+   * - release 1.0 (480.816 um die)
+     - 27,786 um2
+     - 3,802 um2
+     - 13.7%
+   * - release 1.1 (505.44 um die), planned
+     - about 29,350 um2
+     - about 3,840 um2 with the spare cells
+     - about 13.1%
+
+The spine is 5% longer in 1.1 at the same height, so its cells stand about
+5% less dense. A change of the spine's own drop between the two releases
+that follows that share comes from the longer spine, not from the fixes of
+the drop.
 
 Layers
 ------

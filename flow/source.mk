@@ -26,13 +26,13 @@ source_env = DESIGN=pxb_source LEVEL_SETTINGS=flow/pxb_source/settings.tcl \
   TYPICAL_LIBS="$(call cell_libs,$(SOURCE_VT),TT)" \
   FAST_LIBS="$(call cell_libs,$(SOURCE_VT),FF)"
 
-.PHONY: views-source synth-source floorplan-source place-source cts-source route-source eco-source \
-  final-source abstract-source picture-source check-floorplan-source
+.PHONY: views-source synth-source floorplan-source place-source spare-source cts-source route-source \
+  eco-source final-source abstract-source picture-source check-floorplan-source
 # The partition keeps its own thread count when the top's stages or the checks call for it, since
 # the count enters every stage's digest and the layouts depend on it.
 SOURCE_THREADS := $(THREADS)
-views-source synth-source floorplan-source place-source cts-source route-source eco-source final-source \
-  abstract-source picture-source check-floorplan-source: THREADS = $(SOURCE_THREADS)
+views-source synth-source floorplan-source place-source spare-source cts-source route-source eco-source \
+  final-source abstract-source picture-source check-floorplan-source: THREADS = $(SOURCE_THREADS)
 
 synth-source: views-source $(SOURCE_RTL) tools/synth.tcl $(SOURCE_SDC_FILES)
 	$(call run_stage,$(SOURCE_BUILD)/synth,\
@@ -73,14 +73,24 @@ place-source: floorplan-source
 	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	    $(call layout,flow/common/place.tcl,$(SOURCE_BUILD)/place/place.log))
 
+# spare cells for repairs in metal only, on the placed database
+spare-source: place-source
+	$(call run_stage,$(SOURCE_BUILD)/spare,\
+	  $(SOURCE_BUILD)/place/pxb_source.odb $(SOURCE_SDC_FILES) $(SOURCE_FLOW) flow/common/spare_cells.tcl,\
+	  VT=$(SOURCE_VT) DONT_USE=$(LAYOUT_DONT_USE),\
+	  $(SOURCE_BUILD)/spare/pxb_source.odb $(SOURCE_BUILD)/spare/pxb_source.def,\
+	  $(source_env) STAGE_DIR=$(SOURCE_BUILD)/spare START_DB=$(SOURCE_BUILD)/place/pxb_source.odb \
+	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	    $(call layout,flow/common/spare_cells.tcl,$(SOURCE_BUILD)/spare/spare.log))
+
 # From the clock tree on, hold is repaired at the fast corner too.
-cts-source: place-source
+cts-source: spare-source
 	$(call run_stage,$(SOURCE_BUILD)/cts,\
-	  $(SOURCE_BUILD)/place/pxb_source.odb $(SOURCE_SDC_FILES) $(SOURCE_FLOW) flow/common/cts.tcl \
+	  $(SOURCE_BUILD)/spare/pxb_source.odb $(SOURCE_SDC_FILES) $(SOURCE_FLOW) flow/common/cts.tcl \
 	    flow/common/scan_restitch.tcl,\
 	  VT=$(SOURCE_VT) DONT_USE=$(LAYOUT_DONT_USE),\
 	  $(SOURCE_BUILD)/cts/pxb_source.odb $(SOURCE_BUILD)/cts/pxb_source.def,\
-	  $(source_env) STAGE_DIR=$(SOURCE_BUILD)/cts START_DB=$(SOURCE_BUILD)/place/pxb_source.odb \
+	  $(source_env) STAGE_DIR=$(SOURCE_BUILD)/cts START_DB=$(SOURCE_BUILD)/spare/pxb_source.odb \
 	    CORNERS="slow fast" DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	    $(call layout,flow/common/cts.tcl,$(SOURCE_BUILD)/cts/cts.log))
 
@@ -157,6 +167,9 @@ picture-source: final-source
 	  $(source_env) PICTURE_DEF=$(SOURCE_FINAL)/pxb_source.def PICTURE=$(SOURCE_PICTURE) \
 	    $(call draw,flow/common/picture.tcl,$(SOURCE_BUILD)/picture/picture.log))
 
+# the starting utilization on the floorplan stage's netlist, then the placed block
 check-floorplan-source: place-source
+	@$(source_env) CHECK_STAGE=floorplan CHECK_DEF=$(SOURCE_BUILD)/floorplan/pxb_source.def \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/floorplan_check.tcl
 	@$(source_env) CHECK_DEF=$(SOURCE_BUILD)/place/pxb_source.def \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/floorplan_check.tcl

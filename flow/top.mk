@@ -29,7 +29,8 @@ top_env = DESIGN=merida_pxb LEVEL_SETTINGS=flow/merida_pxb/settings.tcl LAYOUT_S
   SLOW_LIBS="$(call cell_libs,$(TOP_VT),SS)" \
   FAST_LIBS="$(call cell_libs,$(TOP_VT),FF)"
 
-TOP_TARGETS := views-top synth-top floorplan-top place-top grt-top irgrid-top bumps-top picture-top cts-top \
+TOP_TARGETS := views-top synth-top floorplan-top place-top spare-top grt-top irgrid-top bumps-top check-bumps-top \
+  picture-top cts-top \
   groute-top route-top eco-top ports-top final-top picture-final-top
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS): THREADS = $(TOP_THREADS)
@@ -62,6 +63,12 @@ floorplan-top: synth-top
 # the bump feed points for sign-off, written by the floorplan stage
 bumps-top: floorplan-top
 	cp $(TOP_BUILD)/floorplan/merida_pxb.bumps.toml signoff/merida_pxb.bumps.toml
+
+# the sign-off's committed bump sources against the floorplan's own, which follow the outline
+check-bumps-top: floorplan-top
+	@cmp -s $(TOP_BUILD)/floorplan/merida_pxb.bumps.toml signoff/merida_pxb.bumps.toml || \
+	  { echo "FAIL signoff/merida_pxb.bumps.toml differs from the floorplan's bump sources (make bumps-top)"; exit 1; }
+	@echo "bump sources: signoff/merida_pxb.bumps.toml matches the floorplan"
 
 irgrid-top: floorplan-top
 	$(call run_stage,$(TOP_BUILD)/irgrid,\
@@ -105,16 +112,27 @@ picture-top: grt-top
 	  $(top_env) PICTURE_DEF=$(TOP_BUILD)/place/merida_pxb.def PICTURE=doc/images/merida_pxb_congestion.png \
 	    $(call draw,flow/merida_pxb/congestion.tcl,$(TOP_BUILD)/picture/congestion.log))
 
+# spare cells for repairs in metal only, in the spine
+spare-top: place-top
+	$(call run_stage,$(TOP_BUILD)/spare,\
+	  $(TOP_BUILD)/place/merida_pxb.odb $(TOP_SDC_FILES) $(TOP_FLOW) $(TOP_VIEWS) flow/common/spare_cells.tcl,\
+	  VT=$(TOP_VT) DONT_USE=$(LAYOUT_DONT_USE),\
+	  $(TOP_BUILD)/spare/merida_pxb.odb $(TOP_BUILD)/spare/merida_pxb.def,\
+	  $(top_env) STAGE_DIR=$(TOP_BUILD)/spare START_DB=$(TOP_BUILD)/place/merida_pxb.odb \
+	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	    $(call layout,flow/common/spare_cells.tcl,$(TOP_BUILD)/spare/spare.log))
+
 TOP_LATE_FLOW := $(TOP_FLOW) flow/merida_pxb/open_corners.tcl flow/merida_pxb/skew.tcl \
+  flow/merida_pxb/clock_leaves.tcl flow/merida_pxb/spread_clock.tcl \
   $(PARTITION_FAST_LIB) $(CONSTRAINTS_HOOK)
 
-cts-top: place-top
+cts-top: spare-top
 	$(call run_stage,$(TOP_BUILD)/cts,\
-	  $(TOP_BUILD)/place/merida_pxb.odb $(TOP_SDC_FILES) $(TOP_LATE_FLOW) $(TOP_VIEWS) \
+	  $(TOP_BUILD)/spare/merida_pxb.odb $(TOP_SDC_FILES) $(TOP_LATE_FLOW) $(TOP_VIEWS) \
 	    flow/merida_pxb/cts.tcl,\
 	  VT=$(TOP_VT) DONT_USE=$(LAYOUT_DONT_USE),\
 	  $(TOP_BUILD)/cts/merida_pxb.odb $(TOP_BUILD)/cts/merida_pxb.def,\
-	  $(top_env) STAGE_DIR=$(TOP_BUILD)/cts START_DB=$(TOP_BUILD)/place/merida_pxb.odb \
+	  $(top_env) STAGE_DIR=$(TOP_BUILD)/cts START_DB=$(TOP_BUILD)/spare/merida_pxb.odb \
 	    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	    $(call layout,flow/merida_pxb/cts.tcl,$(TOP_BUILD)/cts/cts.log))
 

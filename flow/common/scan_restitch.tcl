@@ -110,13 +110,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $tail connect $previous
 }
 
-# buffers that only fed the old chains go
+# Buffers that only fed the old chains go. The spare cells' outputs are open as well, so whatever
+# is under dont_touch stays.
 set removed 0
 while {1} {
   set idle {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match BUF* $name] && ![string match INV* $name]} continue
+    if {(![string match BUF* $name] && ![string match INV* $name]) || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
     lappend idle $inst

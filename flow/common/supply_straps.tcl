@@ -3,12 +3,13 @@
 #
 # Each pair is a VSS strap and, one width and one spacing east of it, a VDD strap. The pairs repeat
 # at top_strap_pitch, and the partitions' origins stand a whole number of pitches apart
-# (157.68 um = 15 pitches), so that every placement, mirrored rows included, sees its crossings at
-# the same places of its own outline, to within the half track that snapping to the routing grid
-# moves a strap.
+# (165.888 um = 16 pitches), so that every placement, mirrored rows included, sees its crossings at
+# the same places of its own outline. The pitch is 162 tracks of the 64 nm M7 grid, so every strap
+# stands at the same offset from the grid, and 16 pitches are 384 steps of the 0.432 um grid on
+# which the site, M3 and M5 tracks of both levels line up.
 set top_strap_width 0.544
 set top_strap_spacing 0.544
-set top_strap_pitch 10.512
-# centre of a VSS strap in a partition's frame; 14 pairs then stand centred over the partition's
-# M6 straps (0.54 to 148.932 um), about 5 um inside both ends
-set top_strap_phase 5.864
+set top_strap_pitch 10.368
+# centre of a VSS strap in a partition's frame, on an M7 track for the partitions' origins; 15
+# pairs then stand over the partition's M6 straps (0.54 to 157.14 um), about 4.9 um inside both ends
+set top_strap_phase 5.744

@@ -44,6 +44,7 @@ set tck_net [[$block findBTerm tck] getNet]
 build_clock_tree $cts_max_slew $cts_max_skew -clk_nets [list [$previous getName] [$tck_net getName]] \
   -root_buf $cts_root_buffer -buf_list $cts_buffers
 set_placement_padding -global -left 0 -right 0
+source flow/merida_pxb/spread_clock.tcl
 detailed_placement
 
 read_constraints_on_tree

@@ -14,6 +14,7 @@ set_dont_touch_geometry_paths 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_touch_geometry_paths 0
+source flow/merida_pxb/clock_leaves.tcl
 detailed_placement
 check_placement
 

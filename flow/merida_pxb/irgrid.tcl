@@ -18,7 +18,7 @@ dict for {layer ohms} $sheet { [$tech findLayer $layer] setResistance $ohms }
 # virus power, in W
 set die [$block getDieArea]
 set die_mm2 [expr {[$die dx] * [$die dy] / double($units) / $units / 1e6}]
-set total [expr {$virus_density * $die_mm2}]
+set total $virus_power
 set macros [expr {6 * (4 * $vertex_macro_power + 4 * $tag_macro_power)}]
 set cells [expr {$total - $macros}]
 set top_share [expr {double($top_cells) / ($top_cells + 6 * $partition_cells)}]

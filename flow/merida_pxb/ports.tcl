@@ -74,6 +74,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+source flow/merida_pxb/clock_leaves.tcl
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 global_route -end_incremental

@@ -5,14 +5,14 @@ set extra_lefs [list $::env(PARTITION_LEF)]
 set extra_libs [list $::env(PARTITION_LIB)]
 
 # floorplan
-# The die's width follows from the partition's outline: three partitions a row, their origins a
-# whole number of M7 strap pitches apart, with about 8 um at each end. Its height is half its
-# width, and the spine takes what two partitions and the two edge strips leave. The strips hold
-# only the geometry ports' buffers (1.5% of their area in the 244.62 um tall layout), so they give
-# up the height that the 2:1 outline takes, and the spine keeps its wiring room.
+# The die's width follows from the partition's outline: three partitions a row, their origins 16
+# M7 strap pitches apart, with about 8 um at each end. Its height is half its width. The spine's
+# height comes from its cut and its own cells (floorplan description, section Spine), and the edge
+# strips, which hold only the geometry ports' buffers, take what is left.
 set site asap7sc7p5t
 set partition_channel 8.0
-set edge_strip 6.0
+set spine_height 59.4
+set minimum_strip 3.0
 set die_aspect 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -57,6 +57,25 @@ set stage_offset 2.0
 set centre_half_width 50.0
 set centre_band_pitch 7.0
 
+# spare cells: as the partition's, over the spine alone, from the south partitions' top edge to the
+# north partitions' bottom edge. The pitch keeps every point of the spine within 20 um of a tile's
+# middle. On the 480.8 um wide die the grid has 19 x 2 tiles, and the 38 groups of 9 cells take
+# 34.4 um2, 1.0% of the 3,430 um2 of cells placed.
+set spare_prefix spare_
+set spare_between {u_source3 u_source0}
+set spare_pitch {26.0 30.0}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_group {
+  NAND2x1_ASAP7_75t_R 1 high
+  NOR2x1_ASAP7_75t_R 1 low
+  INVx2_ASAP7_75t_R 1 low
+  BUFx2_ASAP7_75t_R 1 low
+  AO21x1_ASAP7_75t_R 1 low
+  AO22x1_ASAP7_75t_R 1 low
+  DFFHQNx1_ASAP7_75t_R 1 low
+}
+
 # clock tree: a buffer chain from the west pin to the centre, then the builder's tree; the skew
 # limit is the ASAP7 port skew of sign-off less a reserve for routing
 set trunk_stages 2
@@ -65,6 +84,11 @@ set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 25
 set cts_max_slew 60
+# The leaf buffers draw the most current of the spine's cells. They stand at least
+# clock_leaf_spacing apart, about half the M7 pair pitch, with clock_leaf_padding free sites on
+# each side, half the width of a BUFx12f.
+set clock_leaf_spacing 5.0
+set clock_leaf_padding 9
 set clock_layers M4-M7
 set clock_estimate_layer M5
 set hold_margin 0
@@ -86,11 +110,11 @@ foreach flavour {R L} {
   }
 }
 
-# drop estimate before placement: virus power in W per mm2 over the die, the macro power of
-# the specification in W, and the planned cell counts
-set virus_density 1.3
+# drop estimate before placement: the virus power that the sign-off measured on the release 1.0
+# layout in W, the macro power of the specification in W, and the cell counts of that layout
+set virus_power 0.5365
 set vertex_macro_power 1.5e-3
 set tag_macro_power 1.2e-3
-set partition_cells 48000
-set top_cells 30000
+set partition_cells 46604
+set top_cells 30710
 set supply_volts 0.63

@@ -18,6 +18,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 set core_top [expr {double([[[ord::get_db_block] getCoreArea] dy]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -number_of_straps 1 \
   -starts_with POWER -offset [expr {$core_top - 1.5}] -snap_to_grid
+# east-edge straps
+# The core's width is a whole number of strap pitches, so the pair that would stand on its east edge
+# is not drawn, and every row would run 4.3 um past the last M5 pair. One more pair runs 1.5 um
+# inside that edge.
+set core_right [expr {double([[[ord::get_db_block] getCoreArea] dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -number_of_straps 1 \
+  -starts_with POWER -offset [expr {$core_right - 1.5}] -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

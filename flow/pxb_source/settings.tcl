@@ -5,10 +5,13 @@ set extra_lefs {}
 set extra_libs {}
 
 # floorplan
-# Core of 2748 sites by 308 rows (148.39 x 83.16 um): the synthesized cells and the register files
-# (8137 um2 at a queue depth of 7) at 66%, in the 159:89 shape of the top's plan.
-set core_rows 308
-set core_sites 2748
+# Core of 2900 sites by 340 rows (156.6 x 91.8 um, 14,376 um2): the floorplan stage's own figure,
+# every cell that enters placement (the synthesized cells with the scan flops swapped in, the
+# register files, taps and end caps, 9,502 um2) over the core, at 66%. The width keeps the
+# partition on the 0.432 um grid within the top's column pitch of 16 M7 pitches (165.888 um) less
+# an 8 um channel, and the rows give the rest (floorplan description, section Outline).
+set core_rows 340
+set core_sites 2900
 set core_margin 0.54
 set site asap7sc7p5t
 set site_width 0.054
@@ -18,7 +21,7 @@ set tap_distance 25
 set macro_halo 1.08
 set pin_edge_room 5.0
 set tag_channel 15.0
-set side_room 28.08
+set side_room 29.70
 set signal_layers M2-M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -35,10 +38,36 @@ set scan_enable scan_en
 
 # placement
 set place_density 0.72
-# Cells, taps and macros over the core once placed and repaired: the 66% of synthesis grows by
-# about 9 points with the scan twins and taps, and by 4 with the repair buffers.
-set utilization_limits {0.72 0.82}
+# Starting utilization: every cell of the floorplan stage's netlist (scan flops, register files,
+# taps and end caps) over the core area, as the floorplan stage reports it; the specification's
+# 66%, within half a point.
+set utilization_limits {0.655 0.665}
+# Cells, taps and macros over the core once placed and repaired (spare cells and repair buffers
+# included); recorded beside the starting figure.
+set placed_utilization_limits {0.655 0.80}
 set setup_margin 0
+
+# spare cells
+# Groups of common cells for repairs in metal only, one at the middle of each tile of a grid over
+# the core, the tiles at most spare_pitch (x y) in size. Every group has its own tie cells, and its
+# outputs are left open. NAND inputs are tied high and all others low, so that a repair that takes
+# one input of a NAND or NOR gets an inverter. The kit has no multiplexer, and an AO22 with an
+# inverter on its select stands in for one. On the 156.6 x 91.8 um core the grid has 8 x 5 tiles,
+# so no point is farther than 13.4 um from a tile's middle, and the 40 groups of 16 cells take
+# 77.0 um2, 1.0% of the 7,824 um2 of cells placed.
+set spare_prefix spare_
+set spare_pitch {20.0 20.0}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_group {
+  NAND2x1_ASAP7_75t_R 2 high
+  NOR2x1_ASAP7_75t_R 2 low
+  INVx2_ASAP7_75t_R 2 low
+  BUFx2_ASAP7_75t_R 2 low
+  AO21x1_ASAP7_75t_R 1 low
+  AO22x1_ASAP7_75t_R 2 low
+  DFFHQNx1_ASAP7_75t_R 3 low
+}
 
 # clock tree
 # Clock wires are estimated on M5, whose resistance is about a third of the platform's clock value.
