@@ -29,7 +29,9 @@ set bump_pitch 50.0
 set bump_pad 20.0
 set m9_width 1.6
 set m9_spacing 1.04
-set m9_pairs_per_pad 3
+# Four pairs under each pad: the outer bump columns stand 27.7 um from the die's ends, and the
+# grid-only estimate at the virus power fell from 3.04% to 2.74% (VDD) with the fourth pair.
+set m9_pairs_per_pad 4
 set m9_pairs_between 0
 set m8_width 1.6
 set m8_spacing 1.04
