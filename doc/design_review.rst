@@ -292,6 +292,134 @@ pieces (14 crossings on each of 20 straps a rail, 5.05 um left at each end, a
 snapped pair at most 24 nm off its place), the split of the drop budget, the
 bump array and the clock pins.
 
+The release 1.1 outline
+-----------------------
+
+The outline was derived again for partitions that start at the
+specification's 66% (floorplan description, section Outline). The derivation
+was read against the requirements, the specification and the layout scripts
+by a reader who had no part in it, while the first layouts of the new
+outline were being built, and every finding was settled before the release
+build.
+
+.. list-table:: Review cases of the release 1.1 outline
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-25
+     - serious
+     - The spine kept the 59.4 um of release 1.0, 4.3 um above the 55 um that
+       its cut and cells give, and 59.4 um had itself been what the 1.0
+       outline left over.
+     - Both heights were routed globally on the new outline. At 55.08 um the
+       crossbar's horizontal layers overflowed by 366 tracks on 350 edges, at
+       59.4 um by 13. The spine keeps 59.4 um on that measurement.
+     - run record "Both levels: the release 1.1 outline"
+   * - DR-26
+     - serious
+     - The core's width is 36 strap pitches, so the M5 pair on the east core
+       edge was not drawn and all 340 rows ran 4 um past the last pair. A
+       row end like that had cost 3.5 mV in 1.0, against a share of 2.1 mV.
+     - One more M5 pair stands 1.5 um inside the east core edge. The width
+       of 2,900 sites is given its real reason, a partition of 157.68 um on
+       the 0.432 um grid.
+     - the partition's drop check at sign-off
+   * - DR-27
+     - serious
+     - The committed bump sources, which the sign-off and the own drop check
+       read, still held the 1.0 array, and nothing renewed them in a clean
+       build.
+     - The file is renewed from the 1.1 floorplan. ``make check-bumps-top``
+       compares it with the floorplan's own and stops the top's sign-off and
+       CI on a difference (seen to fail on the 1.0 file).
+     - ``make check-bumps-top``
+   * - DR-28
+     - minor
+     - The cut's count under a strap did not reproduce: 13 free M4 and 7 to
+       8 free M6 tracks per um at 60% use give 12.0 to 12.6 wires per um, so
+       71 to 75 um for 895 wires, and the crossbar's columns hold two to
+       three times the spine's mean cell area.
+     - The figures are corrected, and the section Spine takes the sum of cut
+       and cells as a lower bound only. The height rests on the global
+       routes of DR-25.
+     - floorplan description, section Spine
+   * - DR-29
+     - minor
+     - The centred bump array stands farther from the die's corners on the
+       wider die, the own drop check had 0.25 points of margin in 1.0, and
+       the grid-only estimate still ran at 1.3 W/mm2, a third of the
+       measured virus power.
+     - The estimate runs at the measured 536.5 mW and cell counts. At that
+       power it read 2.54% (VDD) and 2.48% (VSS) on the 1.0 floorplan and
+       3.04% and 2.92% on the 1.1 floorplan, so every bump column now has
+       four M9 pairs under its pads instead of three (2.74% and 2.69%). A
+       pair midway between the columns gained 0.04 points and was left out.
+       The drop of the 1.1 layouts is measured by the sign-off and by
+       ``make check-top-drop``.
+     - IR drop description
+   * - DR-30
+     - minor
+     - The 65.5 to 66.5% window leaves 53 um2 of room on the new core, and
+       the placed bound of 0.66 lay above the starting window's 0.655.
+     - The Outline gives the area band, the rule for the rows and the queue
+       depth of 7 that the outline is set for. The placed bound is 0.655.
+     - ``make check-floorplan-source``
+   * - DR-31
+     - minor
+     - The 3.78 um edge strips have 8 rows each, and their share of port
+       buffers and delay cells was taken from an older layout.
+     - The release 1.1 strips hold 92.0 um2 of cells (122 delay cells) in
+       2,038 um2 of rows, 4.5%. The 1.0 strips held 103.2 um2 in 4,265 um2.
+       The port step still skips a pin that finds no room instead of
+       failing, which stays open.
+     - the top's hold at FF at sign-off
+   * - DR-32
+     - minor
+     - No check held the top's pins to their edges, nor the partition's spine
+       pins to their span.
+     - ``checks/top_floorplan.py`` holds every top pin to its edge and the
+       east and west pins to the spine, and the floorplan check holds the
+       partition's spine pins to their 80 um span. Each was seen to fail on
+       a moved pin.
+     - ``make check-top-floorplan``, ``make check-floorplan-source``
+   * - DR-33
+     - minor
+     - The spine's figures counted spare cells that no step inserted yet.
+     - The spare-cell stages add them after placement at both levels, and
+       the spine's figures are measured.
+     - run record "Both levels: spare cells"
+   * - DR-34
+     - minor
+     - The integration notes, the IR drop description and the README still
+       gave the 1.0 outline's figures.
+     - They give the 1.1 figures, or name release 1.0.
+     - integration notes, IR drop description, README
+   * - DR-35
+     - note
+     - The M7 pairs' nominal places lay between tracks, so every pair was
+       snapped 24 nm, and the tracks of the two levels line up in x only.
+     - The strap phase of 5.744 um puts every pair on a track, and the
+       alignment claim names x alone.
+     - ``make check-top-floorplan`` (pieces)
+   * - DR-36
+     - note
+     - The scan pins spread over the whole west and east edges, and the hop
+       lengths were those of 1.0.
+     - The text gives the pins as placed and the 1.1 hops.
+     - floorplan description, section Partitions
+   * - DR-37
+     - note
+     - The partition's placement buffers every input port, so a geometry pin
+       drives a buffer and not the arrival register alone.
+     - Not changed in 1.1. The buffer is the pin's one load, and the top's
+       hold at the geometry pins is signed off with it.
+     - open item of the README
+
 Found sound
 -----------
 

@@ -232,24 +232,26 @@ and fewer where it passes a strap.
      - about 41 um
 
 Under the via stacks of a strap, M4 and M6 keep about 13 and 7 to 8 free
-tracks per um, which at 60% use gives room for only 12.5 to 13.4 wires per um,
-so 895 wires would need about 70 um of spine there. The buses pass each strap
+tracks per um, which at 60% use gives room for only 12.0 to 12.6 wires per um,
+so 895 wires would need 71 to 75 um of spine there. The buses pass each strap
 column over a short length, and they change tracks around the stacks, so the
 cut is proven by the global and detailed route rather than by this count. The
 global route of the 59.4 um spine overflows on a few edges at the crossbar
 only, and the detailed route is clean (run record "merida_pxb: a 2:1
 outline").
 
-The spine's height is the sum of what the cut and the spine's own cells
-need, since the crossbar's cells and their local wires take the lower tracks
-of the height in which they stand. The cut needs 41 um. The spine's cells
-came to 3,802 um2 in the release 1.0 layout (tree, repair and hold buffers
-included, fillers and taps aside), which at the placement density of 0.55
-over the 503 um of spine rows need 13.7 um. That gives 55 um. The spine keeps
-the 59.4 um of release 1.0, 4.7 um above the sum, because that height was
-routed and timed with the same cut and the same cells, and a lower spine was
-never routed with the M7 pairs on the grid. The edge strips take the
-remaining 7.56 um.
+The least height for the spine is the sum of what the open cut and the
+spine's own cells need, since the crossbar's cells and their local wires
+take the lower tracks of the height in which they stand. The cut needs 41 um.
+The spine's cells came to 3,802 um2 in the release 1.0 layout (tree, repair
+and hold buffers included, fillers and taps aside), which at the placement
+density of 0.55 over the 503 um of spine rows need 13.7 um. That gives 55 um.
+The count does not hold at the strap columns or at the crossbar, whose
+columns hold two to three times the mean cell area, so the height was set by
+global routes of the 1.1 top at both 55.08 um and 59.4 um (run record "Both
+levels: the release 1.1 outline"). At 55.08 um the horizontal layers over the
+crossbar overflowed by 366 tracks, and at 59.4 um by 13, so the spine keeps
+59.4 um. The edge strips take the remaining 7.56 um.
 
 .. list-table:: Spine utilization, own cells over the spine's rows
    :header-rows: 1
@@ -262,13 +264,13 @@ remaining 7.56 um.
      - 27,786 um2
      - 3,802 um2
      - 13.7%
-   * - release 1.1 (505.44 um die), planned
-     - about 29,350 um2
-     - about 3,840 um2 with the spare cells
-     - about 13.1%
+   * - release 1.1 (505.44 um die)
+     - 29,215 um2
+     - 3,890 um2, of which 36 um2 are spare cells
+     - 13.3%
 
-The spine is 5% longer in 1.1 at the same height, so its cells stand about
-5% less dense. A change of the spine's own drop between the two releases
+The spine is 5% longer in 1.1 at the same height, and its cells stand 3%
+less dense. A change of the spine's own drop between the two releases
 that follows that share comes from the longer spine, not from the fixes of
 the drop.
 
@@ -306,11 +308,14 @@ Power grid and bumps
 
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps in each
 level, and M7, M8 and M9 straps over the whole die. Bumps sit on a 50 um pitch
-over the whole outline, VDD and VSS alternating in a checkerboard, so that
-each rail has one bump per 5,000 um2. On the 480.816 x 240.3 um die that is a
-grid of 10 by 5 bumps, 25 for each rail. Each bump is a 20 um pad, fed where the
-M9 straps pass under it. The pitch of the M7 to M9 straps is set from this
-geometry, with several M9 straps of each rail under each of its pads.
+over the whole outline, VDD and VSS alternating in a checkerboard. On the
+505.44 x 252.72 um die that is a grid of 10 by 5 bumps, 25 for each rail, or
+one bump of a rail per 5,109 um2, centred on the die, so the outer columns
+stand 27.7 um from the die's west and east ends (15.4 um on the 1.0 die).
+Each bump is a 20 um pad, fed where the M9 straps pass under it. The M7 pairs
+stand at 10.368 um, the M8 pairs at 5.28 um, and four M9 pairs lie under each
+bump column. The fourth pair was added for the 1.1 die, on the grid-only
+analysis below.
 
 The static drop is limited to 3% of the supply per rail at 1.25 times the
 power of the power-virus workload, so 2.4% at virus power. Static drop is
@@ -338,15 +343,36 @@ between them.
      - 2.4%
      - at most 1.32% (the two levels' worst added)
 
-The virus power was first estimated at about 1.3 W/mm2, about 170 mW over the
-planned 510 x 255 um die or 270 mA at 0.63 V, with 64.8 mW in the 48 macros
-(1.5 mW per 128x64 and 1.2 mW per 64x64 macro). The grid-only drop analysis of
-the top floorplan (``make irgrid-top``) still runs at that estimate, which is
-3.6 times below the virus power that the sign-off measured (537 mW, 85.3 mW a
-partition and 25.7 mW for the top's own cells). It shows where the grid is
-weak, but only the sign-off's drop check at the measured power holds the
-grid to its share. The macro powers are the specification's figures for IR
-analysis and remain estimates.
+The grid-only drop analysis of the top floorplan (``make irgrid-top``) runs
+at the virus power that the sign-off measured on the release 1.0 layouts,
+536.5 mW, with 64.8 mW in the 48 macros (1.5 mW per 128x64 and 1.2 mW per
+64x64 macro, the specification's figures) and the rest spread over the
+partitions and the spine's taps by their cell counts. It feeds the grid at the
+bumps alone and draws each partition's current at one point, so it reads
+higher than the sign-off and shows where the grid is weak. Only the
+sign-off's drop check holds the grid to its share.
+
+.. list-table:: Grid-only drop at 536.5 mW (``make irgrid-top``)
+   :header-rows: 1
+
+   * - floorplan
+     - VDD
+     - VSS
+   * - release 1.0 (480.816 x 240.3 um, three M9 pairs a column)
+     - 2.54%
+     - 2.48%
+   * - 505.44 x 252.72 um, three M9 pairs a column
+     - 3.04%
+     - 2.92%
+   * - 505.44 x 252.72 um, with a pair midway between columns
+     - 3.00%
+     - 2.87%
+   * - 505.44 x 252.72 um, four M9 pairs a column (release 1.1)
+     - 2.74%
+     - 2.69%
+
+On the wider die the worst places are the east partitions' supply points and
+the rows at the die's east end, beyond the last bump column.
 
 Clock
 -----

@@ -2,8 +2,8 @@ Merida-PXB integration notes
 ============================
 
 Merida-PXB is placed once on each of the four dies of the board. It is a hard
-block of 480.816 x 240.3 um built in two levels: the partition ``pxb_source``
-of 149.472 x 84.24 um, placed six times, and the top ``merida_pxb``, which
+block of 505.44 x 252.72 um built in two levels: the partition ``pxb_source``
+of 157.68 x 92.88 um, placed six times, and the top ``merida_pxb``, which
 holds the spine, the crossbar, the test access port and the BIST control.
 These notes give what the die and the board must provide around the block and
 what the chip team receives. The ports and registers are listed in the
@@ -217,9 +217,9 @@ Power
 Power comes from bumps on a 50 um pitch over the whole outline, VDD and VSS
 alternating in a checkerboard. Each bump is a 20 um pad, fed where the M9
 straps of its rail pass under it. The array takes as many columns and rows as
-fit with every pad inside the die and is centred on it. On the 480.816 x
-240.3 um outline that gives 10 columns at x = 15.408 + 50i um and 5 rows at
-y = 20.15 + 50j um, or 50 bumps, 25 a rail. The bump at column i and row j is
+fit with every pad inside the die and is centred on it. On the 505.44 x
+252.72 um outline that gives 10 columns at x = 27.72 + 50i um and 5 rows at
+y = 26.36 + 50j um, or 50 bumps, 25 a rail. The bump at column i and row j is
 VDD when i + j is even, so the south-west bump is VDD. The top's LEF gives each
 rail as one pin that holds the block's grid, and the bumps meet it on M9.
 
@@ -258,19 +258,19 @@ estimates.
 Supply pins of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each rail of a partition has 20 M6 straps, each 148.4 um long (0.54 to
-148.932 um in the partition's frame). The top's M7 straps run over them in
+Each rail of a partition has 22 M6 straps, each 156.6 um long (0.54 to
+157.14 um in the partition's frame). The top's M7 straps run over them in
 pairs, a VSS strap and a VDD strap one width and one spacing east of it, at a
-pitch of 10.512 um. The partitions' origins stand a whole number of pitches
-apart (157.68 um is 15 pitches), so every placement, mirrored rows included,
-sees the crossings at the same places of its own outline. Fourteen M7 straps
+pitch of 10.368 um. The partitions' origins stand a whole number of pitches
+apart (165.888 um is 16 pitches), so every placement, mirrored rows included,
+sees the crossings at the same places of its own outline. Fifteen M7 straps
 of each rail cross each M6 strap of that rail.
 
-The partition's LEF gives each M6 strap as 14 abutting pieces, one for each
-crossing, cut midway between crossings, so each rail has 280 pin shapes. The
+The partition's LEF gives each M6 strap as 15 abutting pieces, one for each
+crossing, cut midway between crossings, so each rail has 330 pin shapes. The
 metal and the GDS are those of the whole strap, and the pieces are one net.
 The sign-off's drop check at the top draws a block's current at the middle of
-each pin shape. With each 148 um strap one pin shape, that node lies where no
+each pin shape. With each 156 um strap one pin shape, that node lies where no
 current passes between the levels, because the partition's cells draw their
 current along the whole strap and it reaches the top through the via arrays
 at the crossings. With whole straps the check read 5.80% (VDD) and 6.06%
@@ -344,6 +344,46 @@ output, so a chain of L flops gives ``scan_in`` back at ``scan_out`` after L
 shift cycles, inverted when L is odd. In the final layouts the chains hold
 5,488 to 5,495 flops, 87,892 in all, and
 six of them invert.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a later repair in metal only. The groups
+stand on a grid, one at the middle of each tile, and every instance name
+starts with ``spare_`` (``spare_g012_nand2_1``, group 12 counted from the
+south-west corner, west to east and then north). A query for ``spare_*``
+lists them, and ``build/LEVEL/spare/spare.rpt`` gives the place of each
+group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - where
+     - groups
+     - cells a group
+     - cells
+   * - ``pxb_source``
+     - the whole core, a grid of 8 by 5 tiles of 19.6 x 18.4 um
+     - 40 in each partition
+     - 2 NAND2x1, 2 NOR2x1, 2 INVx2, 2 BUFx2, 1 AO21x1, 2 AO22x1, 3
+       DFFHQNx1, TIEHIx1, TIELOx1
+     - 640 in each partition, 3,840 in the six
+   * - ``merida_pxb``
+     - the spine, a grid of 20 by 2 tiles of 25.2 x 29.7 um
+     - 40
+     - NAND2x1, NOR2x1, INVx2, BUFx2, AO21x1, AO22x1, DFFHQNx1, TIEHIx1,
+       TIELOx1
+     - 360
+
+All are regular-Vt cells. The NAND inputs are tied high through the group's
+TIEHI and every other input low through its TIELO, the flop's clock
+included, and every output is open. No point of a partition's core lies
+farther than 16.6 um from a group, and no point of the spine farther than
+19.5 um. The kit has no multiplexer among the cells in use, so an AO22 with
+an inverter on its select stands in for one. A repair that takes a spare
+flop must move its clock pin from the tie to a nearby leaf clock net, whose
+delay then changes, so that leaf and the flop's paths must be timed again.
 
 Timing results
 --------------

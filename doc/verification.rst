@@ -329,6 +329,19 @@ Each check was run once on an input that it must reject.
      - fails: each of the 240 pin shapes holds 14 via arrays; on the older
        layout also the aspect (1.9656) and the spacing of two columns
        (157.248 um, 14.96 M7 pitches)
+   * - ``check-top-floorplan`` (pins)
+     - copy of the 1.1 top floorplan's DEF with ``geo0_valid`` moved to the
+       south edge
+     - fails: ``pin geo0_valid is on the south edge, not the north edge``
+   * - ``check-floorplan-source`` (starting utilization)
+     - the release 1.0 partition's floorplan DEF, on the 1.1 settings
+     - fails: starting utilization 77.00% outside 65.5 to 66.5%
+   * - ``check-floorplan-source`` (spine pins)
+     - copy of the placed partition's DEF with ``enq[0]`` moved east
+     - fails: ``enq[0]`` 71.16 um off the middle, outside the 80 um span
+   * - ``check-bumps-top``
+     - the release 1.0 bump sources beside the 1.1 floorplan
+     - fails: the committed file differs from the floorplan's bump sources
    * - ``check-bist-netlist``
      - copy of the partition's routed netlist with its ``bist_fail`` output
        tied low

@@ -50,3 +50,11 @@ pxb_source-signoff,pxb_source,final,62.1,0,11.7,,0,8381,"whole sign-off in a cle
 pxb_source-m1-free-routing,pxb_source,final,13.6,0,5.9,,0,,"router from M2 (release build), the flow's final report (setup SS, hold FF) with its margins: 0 um of routed M1, 312,095 um of wire"
 pxb_source-signoff,pxb_source,final,58.7,0,9.4,,0,8402,"release build, one make signoff in a clean clone: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed"
 merida_pxb-signoff,merida_pxb,final,30.9,0,2.6,,0,3905,"release build, the same make signoff: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; drop 0.98% VDD, 1.04% VSS; 536.5 mW"
+merida_pxb-outline-1.1,pxb_source,floorplan,,,,,,9507,"1.1 core 156.6 x 91.8 um: starting utilization 66.13% (floorplan check pass); 1.0 floorplan on the same check: 77.00%, fails"
+merida_pxb-outline-1.1,pxb_source,final,33.3,0,8.1,,0,,"1.1 core, the flow's final report (setup SS, hold FF)"
+merida_pxb-outline-1.1,pxb_source,final,16.5,0,7.7,,0,,"1.1 core with the east-edge M5 pair and the M7 pairs on tracks"
+both-spare-cells,pxb_source,final,11.3,0,6.7,,0,,"1.1 core with 40 spare groups (640 cells, 76.98 um2, 0.98%); sign-off --only structure,equiv,rtl,crossings,placement,grid,lvs,routing,electrical,slack,clocks,constrained: all pass"
+merida_pxb-outline-1.1,merida_pxb,groute,-27.0,-1498.0,21.6,366,,,"spine 55.08 um (edge strips 5.94 um): overflow over the crossbar; first routes 32,130 tracks; stopped"
+merida_pxb-outline-1.1,merida_pxb,groute,-40.7,-682.3,16.9,13,,,"spine 59.4 um (edge strips 3.78 um); first routes 17,909 tracks"
+merida_pxb-outline-1.1,merida_pxb,final,52.0,0,6.0,,0,,"spine 59.4 um on the first 1.1 partition, the flow's final report; chosen"
+merida_pxb-outline-1.1,merida_pxb,floorplan,,,,,,,"grid-only drop at 536.5 mW: 1.0 floorplan 2.54% VDD 2.48% VSS; 1.1 with three M9 pairs a column 3.04% 2.92%; pair between columns 3.00% 2.87%; four pairs a column 2.74% 2.69% (chosen)"
