@@ -96,7 +96,8 @@ cts-source: spare-source
 
 route-source: cts-source
 	$(call run_stage,$(SOURCE_BUILD)/route,\
-	  $(SOURCE_BUILD)/cts/pxb_source.odb $(SOURCE_SDC_FILES) $(SOURCE_FLOW) flow/common/route.tcl,\
+	  $(SOURCE_BUILD)/cts/pxb_source.odb $(SOURCE_SDC_FILES) $(SOURCE_FLOW) flow/common/route.tcl \
+	    flow/common/leaf_padding.tcl,\
 	  VT=$(SOURCE_VT) DONT_USE=$(LAYOUT_DONT_USE),\
 	  $(SOURCE_BUILD)/route/pxb_source.odb $(SOURCE_BUILD)/route/pxb_source.def,\
 	  $(source_env) STAGE_DIR=$(SOURCE_BUILD)/route START_DB=$(SOURCE_BUILD)/cts/pxb_source.odb \
@@ -106,7 +107,8 @@ route-source: cts-source
 # the last repairs, on the routed database
 eco-source: route-source
 	$(call run_stage,$(SOURCE_BUILD)/eco,\
-	  $(SOURCE_BUILD)/route/pxb_source.odb $(SOURCE_SDC_FILES) $(SOURCE_FLOW) flow/common/eco.tcl,\
+	  $(SOURCE_BUILD)/route/pxb_source.odb $(SOURCE_SDC_FILES) $(SOURCE_FLOW) flow/common/eco.tcl \
+	    flow/common/leaf_padding.tcl,\
 	  VT=$(SOURCE_VT) DONT_USE=$(LAYOUT_DONT_USE),\
 	  $(SOURCE_BUILD)/eco/pxb_source.odb $(SOURCE_BUILD)/eco/pxb_source.def,\
 	  $(source_env) STAGE_DIR=$(SOURCE_BUILD)/eco START_DB=$(SOURCE_BUILD)/route/pxb_source.odb \

@@ -129,6 +129,23 @@ foreach {first second} $macro_clocks {
   incr index
 }
 
+# leaf buffers on the straps
+# A leaf buffer stands centred on its nearest M5 VDD strap, beside the VSS strap of the pair, with
+# free sites on each side. Left where the builder put it, a BUFx16f half a micron off the pair
+# with a hold buffer beside it dropped 2.21 mV on VSS, over the partition's 2.1 mV.
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf inst x y
+  set width [[$inst getMaster] getWidth]
+  set strap [nearest_strap $columns [expr {$x + $width / 2}] $y]
+  if {$strap eq ""} continue
+  $inst setLocation [expr {round($strap - $width / 2)}] $y
+  incr moved
+}
+set_placement_padding -instances [lmap leaf $leaves { lindex $leaf 0 }] -left $clock_leaf_padding \
+  -right $clock_leaf_padding
+puts "clock: $moved leaf buffers centred on a VDD strap, $clock_leaf_padding sites free on each side"
+
 detailed_placement
 
 source flow/common/scan_restitch.tcl

@@ -4,6 +4,7 @@ set_extraction_rules_file $rules
 set route_layers [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 
 remove_fillers
+source flow/common/leaf_padding.tcl
 extract_parasitics -ext_model_file $rules -exact
 report_timing_summary $stage_dir/before_summary.rpt
 

@@ -79,6 +79,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set macro_clock_pins {wclk rclk}
+# free sites on each side of a leaf clock buffer
+set clock_leaf_padding 4
 # The register files' own clock buffers stand this far out from the pins, past the first supply strap:
 # at the end of a row beside a macro they dropped 5.5 mV.
 set macro_clock_buffer_room 5.0
