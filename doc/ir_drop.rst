@@ -33,10 +33,19 @@ straps, and one more M6 pair over the top rows.
      - 0.280% (1.96 mV)
      - 0.274% (1.92 mV)
      - +62.1 ps, +11.7 ps
-   * - after, release build (signals off M1)
+   * - after, release 1.0 build (signals off M1)
      - 0.280% (1.96 mV)
      - 0.274% (1.92 mV)
      - +58.7 ps, +9.4 ps
+   * - release 1.1 outline, leaf clock buffers where the tree builder put
+       them
+     - 0.293% (2.05 mV)
+     - 0.315% (2.21 mV)
+     - +11.3 ps, +6.7 ps (flow)
+   * - release 1.1, leaf clock buffers centred on VDD straps and padded
+     - 0.280% (1.96 mV)
+     - 0.274% (1.92 mV)
+     - +30.1 ps, +5.9 ps (flow)
 
 .. list-table::
    :header-rows: 1
@@ -60,21 +69,29 @@ core's west edge (1.77 to 1.89 mV). The ten worst places of each rail, before
 and after, are listed in the hot-spot tables of ``pxb_source`` before and
 after, beside this description.
 
+On the release 1.1 core a large leaf clock buffer (``clkbuf_leaf_74_clk``,
+a BUFx16f) with a hold buffer beside it read 2.21 mV on VSS, over the share.
+The clock tree stage now centres every leaf buffer on its nearest VDD strap,
+beside the VSS strap of the pair, and keeps four free sites on each side of
+it through the later legalizations (run record "pxb_source: leaf clock
+buffers on the straps"). The worst places are then the tag register files'
+pins again.
+
 Top
 ---
 
 The top's grid has M1 and M2 rails in its own rows, M7 pairs at a pitch of
-10.512 um over the whole die, M8 pairs at 5.28 um and M9 pairs under each bump
-column, fed at the 225 points where the M9 straps of a rail pass under its
-bumps. Each partition joins it where an M7 strap crosses one of the
+10.368 um over the whole die (10.512 um in release 1.0), M8 pairs at 5.28 um
+and four M9 pairs under each bump column (three in 1.0), fed where the M9
+straps of a rail pass under its bumps. Each partition joins it where an M7 strap crosses one of the
 partition's M6 supply straps of the same rail.
 
 The partition's abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's drop check draws a hardened block's current at the middle of
-each of its supply pin shapes. Each partition gives each rail as 20 M6 straps
-across its whole width. Drawn as one pin shape, a 148 um strap took its
+each of its supply pin shapes. Each partition gave each rail as 20 M6 straps
+across its whole width in release 1.0. Drawn as one pin shape, a 148 um strap took its
 current at its middle, where no current passes between the levels, and 6 to
 7 mA ran along each strap from the M7 crossings into that node. That model
 read 5.80% on VDD and 6.06% on VSS on the layout of the 244.62 um tall die.
@@ -85,7 +102,8 @@ crossing with an M7 strap of its rail, midway between crossings, from the
 routed partition (``flow/common/supply_pieces.tcl``). Every M6 to M7 via array
 lies whole inside one piece, which ``make check-top-floorplan`` confirms for
 the six placements. The metal and the GDS are unchanged. The check then draws
-each partition's current at 280 points a rail, where the top delivers it.
+each partition's current at 330 points a rail (22 straps of 15 pieces on the
+1.1 outline, 280 on the 1.0 outline), where the top delivers it.
 
 .. list-table:: Worst static drop at the top at virus power, percent of 0.7 V
    :header-rows: 1
@@ -141,9 +159,11 @@ area in each spine column between two M7 pairs and adds one more pair midway
 in every column whose cells take more than 1.5 times the spine's mean. The
 pair runs over the spine only, between the partitions' edges, and is joined to
 the rails of its net at every other row and to M8 above, so that a rail there
-runs half as far to a via stack. In the final layout 11 of 45 columns get a
-pair: ten across the crossbar (x = 187 to 282 um, 2.1 to 3.3 times the mean)
-and one at the link registers of the west end (x = 8.4 um).
+runs half as far to a via stack. In the release 1.0 layout 11 of 45 columns
+got a pair: ten across the crossbar (x = 187 to 282 um, 2.1 to 3.3 times the
+mean) and one at the link registers of the west end (x = 8.4 um). In release
+1.1, 11 of 48 columns get one: ten across the crossbar (x = 205 to 299 um,
+2.2 to 3.8 times the mean) and the west end's (x = 8.3 um).
 
 .. list-table:: Spine pairs, same partition views, same powers
    :header-rows: 1
@@ -195,6 +215,57 @@ The ten worst places of each rail are listed in the hot-spot tables of
 ``merida_pxb`` without and with the spine pairs, beside this description. The
 partitions are grey in the maps, as no
 cell pin of the top lies there.
+
+Spread clock buffers
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 spreads the spine's leaf clock buffers in the top's clock tree
+stage: a leaf stands at least 5 um from the next, with nine free sites on
+each side, kept through every later legalization (run record "merida_pxb:
+spread leaf clock buffers"). Both layouts below share the placed top and the
+release 1.1 partition.
+
+.. list-table:: Leaf clock buffers, sign-off power and drop checks
+   :header-rows: 1
+
+   * - layout
+     - VDD
+     - VSS
+     - worst place
+     - setup SS, hold FF (flow)
+   * - leaf buffers where the tree builder put them
+     - 0.584%
+     - 0.591%
+     - ``clkbuf_0_clk_trunk_2``, the tree's root at the die's centre
+     - +37.1 ps, +4.3 ps
+   * - spread (release 1.1)
+     - 0.591%
+     - 0.582%
+     - ``clkbuf_0_clk_trunk_2``
+     - +57.2 ps, +6.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - leaf buffers as built
+     - spread
+   * - VDD
+     - .. image:: images/ir/merida_pxb_VDD_clock_before.png
+     - .. image:: images/ir/merida_pxb_VDD_clock_after.png
+   * - VSS
+     - .. image:: images/ir/merida_pxb_VSS_clock_before.png
+     - .. image:: images/ir/merida_pxb_VSS_clock_after.png
+
+The ten worst places of each rail are in the hot-spot tables of
+``merida_pxb`` with the leaf buffers as built and spread, beside this
+description. Spreading cleared the east end, where
+``clkbuf_6_7__f_clk_trunk_2`` read 4.13 mV on VSS before and no longer
+stands among the ten worst. The worst place of both rails is the tree's root
+buffer, which is not a leaf and was not moved, so the worst figure did not
+change. On the 1.1 die the top's drop is about 0.4 points below release 1.0's
+at the same power: the fourth M9 pair under each bump column and the 5%
+longer spine both take part, and their shares were not separated.
 
 The top's grid was first set at the floorplan by a grid-only analysis at the
 early power estimate (run record "merida_pxb: drop of the top grid before

@@ -58,3 +58,7 @@ merida_pxb-outline-1.1,merida_pxb,groute,-27.0,-1498.0,21.6,366,,,"spine 55.08 u
 merida_pxb-outline-1.1,merida_pxb,groute,-40.7,-682.3,16.9,13,,,"spine 59.4 um (edge strips 3.78 um); first routes 17,909 tracks"
 merida_pxb-outline-1.1,merida_pxb,final,52.0,0,6.0,,0,,"spine 59.4 um on the first 1.1 partition, the flow's final report; chosen"
 merida_pxb-outline-1.1,merida_pxb,floorplan,,,,,,,"grid-only drop at 536.5 mW: 1.0 floorplan 2.54% VDD 2.48% VSS; 1.1 with three M9 pairs a column 3.04% 2.92%; pair between columns 3.00% 2.87%; four pairs a column 2.74% 2.69% (chosen)"
+pxb_source-leaf-buffers,pxb_source,final,11.3,0,6.7,,0,,"first release 1.1 build: whole sign-off SIGNOFF FAIL, 27 passed, ir failed (VSS 0.315%, 2.21 mV at clkbuf_leaf_74_clk)"
+pxb_source-leaf-buffers,pxb_source,final,30.1,0,5.9,,0,,"leaf clock buffers centred on VDD straps, 4 sites padding: sign-off --only power,ir 0.280% VDD 0.274% VSS, 85.69 mW"
+merida_pxb-clock-buffers,merida_pxb,final,37.1,0,4.3,,0,,"release 1.1 partition, leaf clock buffers where the tree builder put them: sign-off power and drop 24.94 mW, 0.584% VDD 0.591% VSS at clkbuf_0_clk_trunk_2"
+merida_pxb-clock-buffers,merida_pxb,final,57.2,0,6.0,,0,,"spread leaf buffers (the flow): 25.87 mW, 0.591% VDD 0.582% VSS at clkbuf_0_clk_trunk_2; east-end hot spot out of the ten worst"
