@@ -386,6 +386,21 @@ both levels is limited to 120 ps. ``tck`` also enters at the west edge and
 stays in the top, since only the test access port and the BIST control use
 it.
 
+The leaf buffers of both trees draw the most current of their rows. In the
+partition each leaf buffer stands centred on its nearest M5 VDD strap, beside
+the VSS strap of the pair, as the register files' own clock buffers do. In
+the spine the leaf buffers stand at least 5 um apart. Both keep free sites on
+each side through every legalization after the tree (IR drop description).
+
+Spare cells
+-----------
+
+Each level holds spare cells for a repair in metal only, placed after
+placement and before the clock tree, on a grid over the partition's core and
+over the spine (integration notes, section Spare cells). They take about 1%
+of each level's cell area, which counts in the placed utilization and not in
+the starting one.
+
 .. list-table:: Clock figures
    :header-rows: 1
 
