@@ -332,16 +332,17 @@ between them.
    * - partition
      - from its M6 pins to its rails
      - 0.3%
-     - 0.280% (VDD), 0.274% (VSS)
+     - 0.280% (VDD), 0.274% (VSS), release 1.1
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - 0.98% (VDD) and 1.04% (VSS) by the sign-off of the release build, with the partition's supply pins in pieces
-       (IR drop description); 1.85% and 1.83% by ``make check-top-drop``
+     - 0.80% (VDD) and 0.93% (VSS) by the sign-off of the release 1.1 build,
+       with the partition's supply pins in pieces (IR drop description);
+       2.33% and 2.24% by ``make check-top-drop``, which fails
    * - whole die
      - from the bumps to any rail
      - 2.4%
-     - at most 1.32% (the two levels' worst added)
+     - at most 1.21% (the two levels' worst added, release 1.1)
 
 The grid-only drop analysis of the top floorplan (``make irgrid-top``) runs
 at the virus power that the sign-off measured on the release 1.0 layouts,
@@ -409,8 +410,8 @@ the starting one.
      - measured
    * - skew over both levels
      - at most 120 ps
-     - 75.7 ps at SS and 53.3 ps at FF, the spread of clock arrival over every register and macro
-       clock pin, flat, without uncertainty or derate (release build)
+     - 79.3 ps at SS and 56.2 ps at FF, the spread of clock arrival over every register and macro
+       clock pin, flat, without uncertainty or derate (release 1.1 build)
    * - partition insertion delay
      - set by the partition's tree
      - 175 to 226 ps at SS, 104 to 133 ps at FF

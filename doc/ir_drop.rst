@@ -120,20 +120,37 @@ each partition's current at 330 points a rail (22 straps of 15 pieces on the
      - whole sign-off of the 244.62 um tall die, commit "README and docs: one
        make signoff from a clean clone; the top's drop as the sign-off and
        the own check read it"
-   * - at the middle of each designed piece (sign-off)
+   * - at the middle of each designed piece (sign-off), release 1.0
      - 0.98
      - 1.04
      - the leaf clock buffer ``clkbuf_leaf_55_clk_trunk_2`` at the spine's
        east end (429.68, 146.61 um), on both rails
      - whole sign-off of the release build (README, Release 1.0)
    * - spread by the layout tool's solver over every crossing (``make
-       check-top-drop``)
+       check-top-drop``), release 1.0
      - 1.85
      - 1.83
      - the partitions' pins (``u_source5`` on VDD, ``u_source0`` on VSS)
      - own check on the same layout
+   * - at the middle of each designed piece (sign-off), release 1.1
+     - 0.80
+     - 0.93
+     - the tree's buffers ``clkbuf_6_11__f_clk_trunk_2`` (274.27, 120.69 um)
+       on VDD and ``clkbuf_6_6__f_clk_trunk_2`` (6.21, 123.12 um) on VSS
+     - whole sign-off of the release 1.1 build (README, Release 1.1)
+   * - the layout tool's solver (``make check-top-drop``), release 1.1
+     - 2.33
+     - 2.24
+     - the partitions' middles (``u_source5`` at 418.92, 49.41 um on VDD,
+       ``u_source3`` on VSS)
+     - own check on the same layout; fails, limit 2.1%
 
-The own check reads about 0.8 to 0.9 points more than the sign-off's check.
+On release 1.0 the own check read about 0.8 to 0.9 points more than the
+sign-off's check, and on release 1.1 about 1.3 to 1.5 points more, over the
+2.1% limit, so ``make check-top-drop`` fails on the 1.1 layout while the
+sign-off's check passes. The 1.1 die moved the centred bump array relative
+to the partitions, and the solver draws each partition's current near its
+middle; how much of the rise each of these takes was not separated.
 The two solvers read the same layout, powers, feed points and sheet
 resistances. On the previous release build, which the comparison below was
 made on, they agreed within 1 mV on average at the top's own cells (the own

@@ -424,10 +424,11 @@ counter wrap and parity". Every copy fails.
 Results
 -------
 
-The last run read the final layouts of both levels of the release build
-(README, Release 1.0), with the parasitics that their flows extract, and the
-drop and power files of both levels' whole sign-off runs, in the same make
-run.
+The last run read the final layouts of both levels of the release 1.1 build
+(README, Release 1.1), with the parasitics that their flows extract, and the
+drop and power files of both levels' whole sign-off runs, in the same clone.
+``check-top-drop`` stopped that make run, and the checks still to start ran
+next in the same clone on the same files.
 
 .. list-table::
    :header-rows: 1
@@ -450,11 +451,11 @@ run.
      - pass, see below
    * - ``check-vt``
      - final top and partition
-     - pass, no SLVT cells (247,641 RVT and 62,645 LVT in the die)
+     - pass, no SLVT cells (246,785 RVT and 72,797 LVT in the die)
    * - ``check-top-floorplan``
      - final top, partition abstract
-     - pass, 480.816 x 240.3 um (aspect 2.0009), channels 8.208 um, 3,360
-       supply pieces with one via array each
+     - pass, 505.44 x 252.72 um (aspect 2.0000), channels 8.208 um, 3,960
+       supply pieces with one via array each, 1,744 pins on their edges
    * - ``check-bist-netlist``
      - final netlists of both levels
      - pass: BIST passes clean at both levels and reads ``BIST fail 111111``
@@ -464,7 +465,8 @@ run.
      - pass, maps and hot spots of both levels
    * - ``check-top-drop``
      - final top, the sign-off's powers
-     - pass, 1.845% VDD and 1.833% VSS, worst at the partitions' pins
+     - fails, 2.328% VDD at ``u_source5`` and 2.244% VSS at ``u_source3``
+       against 2.1% (README, Open items)
    * - ``prove-source``
      - final partition
      - pass (equivalent, with ``scan_en`` at 0 and the eight register files
@@ -483,18 +485,19 @@ arrivals.
    * - figure
      - value
    * - setup slack, ``func`` and ``bist``, slow
-     - 30.2 ps
+     - 10.2 ps (``u_bist_control.fail_centre[3]`` to ``u_tap.dr_shift[9]``, a
+       ``clk`` to ``tck`` crossing bounded to one ``clk`` period)
    * - setup slack, ``shift``, slow
-     - 466.9 ps
+     - 389.0 ps
    * - hold slack, slow and fast
-     - 43.7 ps and 11.5 ps (``func``, ``bist``), 29.0 ps and 9.4 ps
+     - 51.0 ps and 9.7 ps (``func``, ``bist``), 28.6 ps and 9.5 ps
        (``shift``)
    * - clock skew over the hierarchy, ``clk``
-     - 75.7 ps at SS (482.0 to 557.7 ps), 53.3 ps at FF (276.7 to 330.0 ps)
+     - 79.3 ps at SS (465.4 to 544.7 ps), 56.2 ps at FF (262.3 to 318.4 ps)
    * - clock skew over the hierarchy, ``tck``
-     - 31.7 ps at SS, 16.8 ps at FF
+     - 31.6 ps at SS, 19.5 ps at FF
    * - launch-to-capture skew with uncertainty and derates
-     - 104.8 ps (setup), 87.7 ps (hold)
+     - 114.3 ps (setup), 96.2 ps (hold)
 
 An earlier reading took the layout stages' own constraints hook, whose extra
 margins read the partition about 65 ps worse than the sign-off does, and
@@ -504,9 +507,12 @@ Mutant survivors
 ----------------
 
 A mutant that no bench run catches is answered with a directed case in one of
-the existing runs, and the RTL is left as it is. The last whole sign-off run
-left eight survivors, four drawn in ``u_source0`` by the partition's run and
-four drawn over the whole top. Each case below was run on a copy of the RTL
+the existing runs, and the RTL is left as it is. An earlier whole sign-off
+run left the eight survivors below, four drawn in ``u_source0`` by the
+partition's run and four drawn over the whole top. The release 1.1 runs left
+four of them: ``pxb_output_queues`` line 58, ``pxb_packer`` line 138 and
+``pxb_ingress`` line 231 in the partition, and ``pxb_tag_lookup`` line 66 at
+the top. Each case below was run on a copy of the RTL
 with its mutant written in by hand, in the named instance only, and fails
 there. A line without a run gives the reason why no input sequence at the
 top's ports changes an output, or none that the specification defines.

@@ -2,33 +2,33 @@ name,figure,value
 merida_pxb,bench_triangle_interval_cycles,3
 merida_pxb,bench_virus_end_ns,2890.4
 merida_pxb,bench_virus_start_ns,670.4
-merida_pxb,cell_area_um2,3904.89
-merida_pxb,core_area_um2,113987
-merida_pxb,die_area_um2,115540
-merida_pxb,die_aspect,2.0009
+merida_pxb,cell_area_um2,4170.52
+merida_pxb,core_area_um2,126102
+merida_pxb,die_area_um2,127735
+merida_pxb,die_aspect,2
 merida_pxb,excepted_endpoints,8432
 merida_pxb,exceptions,18
-merida_pxb,hold_slack_ns,0.002629
+merida_pxb,hold_slack_ns,0.004886
 merida_pxb,max_delays_ns,0.7407
 merida_pxb,multicycles,3
 merida_pxb,period_ns,0.7407
-merida_pxb,power_mw,536.474
-merida_pxb,setup_slack_ns,0.030917
-merida_pxb,synth_cells,12924
+merida_pxb,power_mw,540.018
+merida_pxb,setup_slack_ns,0.054052
+merida_pxb,synth_cells,12830
 merida_pxb,timed_endpoints,21679
-merida_pxb,wire_length_um,464733
+merida_pxb,wire_length_um,482397
 pxb_source,bench_triangle_interval_cycles,3
 pxb_source,bench_virus_end_ns,2890.4
 pxb_source,bench_virus_start_ns,670.4
-pxb_source,cell_area_um2,8401.68
-pxb_source,core_area_um2,12340.3
-pxb_source,die_area_um2,12591.5
+pxb_source,cell_area_um2,8566.23
+pxb_source,core_area_um2,14375.9
+pxb_source,die_area_um2,14645.3
 pxb_source,excepted_endpoints,0
 pxb_source,exceptions,4
-pxb_source,hold_slack_ns,0.009407
+pxb_source,hold_slack_ns,0.009416
 pxb_source,period_ns,0.7407
-pxb_source,power_mw,85.3136
-pxb_source,setup_slack_ns,0.058662
+pxb_source,power_mw,85.6922
+pxb_source,setup_slack_ns,0.065553
 pxb_source,synth_cells,35567
 pxb_source,timed_endpoints,101002
-pxb_source,wire_length_um,312095
+pxb_source,wire_length_um,355685
