@@ -50,6 +50,33 @@ marker beyond the stock rules, so no fix was needed. The draws overlap, and
 partition layout before its leaf clock buffers were moved, with the same
 result (0 markers, 97 windows).
 
+At the top the deck's grid is 51 by 26 windows over the die (9.91 x 9.72 um),
+and a draw takes 266 of the 1,326.
+
+.. list-table:: Top, 505.44 x 252.72 um, with the partitions' GDS inside
+   :header-rows: 1
+
+   * - run
+     - windows
+     - markers beyond a stock block's
+     - markers of the stock rules, not judged
+     - time
+   * - whole sign-off of the release build (default draw)
+     - 266
+     - 0
+     - 448,513
+     - in the whole run
+   * - ``--seed 1``
+     - 266
+     - 0
+     - 444,631
+     - 4,481 s
+
+The two draws together covered 403 of the 1,326 windows, counted by the
+window's centre, and neither found a marker beyond the stock rules. The lists
+of the top's windows are in the runs' ``drc`` folders and are not copied
+here. The partition's lists follow.
+
 .. code-block:: text
 
    whole run  0,2 0,3 0,4 0,5 0,7 1,4 1,6 2,0 2,2 2,5 2,8 3,2 3,3 3,5 4,1 5,0 5,8 6,6
