@@ -38,6 +38,14 @@ starting utilization, the top's M7 strap pitch, the channels and the spine.
      - 66%
      - 77.0%
      - 66.1%
+   * - placed utilization (placement stage, before the spare cells)
+     -
+     - not recorded
+     - 69.1%
+   * - final utilization (routed, with the tree, repairs and spare cells)
+     -
+     - 85.3%
+     - 74.4%
    * - partitions' origins apart
      -
      - 157.68 um (15 M7 pitches of 10.512 um)

@@ -242,7 +242,7 @@ each side, kept through every later legalization (run record "merida_pxb:
 spread leaf clock buffers"). Both layouts below share the placed top and the
 release 1.1 partition.
 
-.. list-table:: Leaf clock buffers, sign-off power and drop checks
+.. list-table:: Leaf clock buffers, sign-off levels, power and drop checks
    :header-rows: 1
 
    * - layout
@@ -251,14 +251,17 @@ release 1.1 partition.
      - worst place
      - setup SS, hold FF (flow)
    * - leaf buffers where the tree builder put them
-     - 0.584%
-     - 0.591%
-     - ``clkbuf_0_clk_trunk_2``, the tree's root at the die's centre
+     - 0.870%
+     - 0.917%
+     - leaf buffers at the spine's east end (``clkbuf_leaf_133_clk_trunk_2``
+       on VDD, ``clkbuf_leaf_130_clk_trunk_2`` on VSS)
      - +37.1 ps, +4.3 ps
    * - spread (release 1.1)
-     - 0.591%
-     - 0.582%
-     - ``clkbuf_0_clk_trunk_2``
+     - 0.804%
+     - 0.932%
+     - buffers of the tree's upper levels (``clkbuf_6_11__f_clk_trunk_2``
+       near the centre on VDD, ``clkbuf_6_6__f_clk_trunk_2`` at the west end
+       on VSS)
      - +57.2 ps, +6.0 ps
 
 .. list-table::
@@ -276,13 +279,14 @@ release 1.1 partition.
 
 The ten worst places of each rail are in the hot-spot tables of
 ``merida_pxb`` with the leaf buffers as built and spread, beside this
-description. Spreading cleared the east end, where
-``clkbuf_6_7__f_clk_trunk_2`` read 4.13 mV on VSS before and no longer
-stands among the ten worst. The worst place of both rails is the tree's root
-buffer, which is not a leaf and was not moved, so the worst figure did not
-change. On the 1.1 die the top's drop is about 0.4 points below release 1.0's
-at the same power: the fourth M9 pair under each bump column and the 5%
-longer spine both take part, and their shares were not separated.
+description. Spreading cleared the east end's leaf buffers, which set the
+worst place of both rails before, and took VDD's worst from 0.870% to 0.804%.
+The worst places are now buffers of the tree's upper levels, which are not
+leaves and were not moved, and VSS's worst rose by 0.02 points, at the west
+end. On the 1.1 die the top's drop is 0.1 to 0.2 points below release 1.0's
+at about the same power: the fourth M9 pair under each bump column, the
+spread leaves and the 5% longer spine all take part, and their shares were
+not separated.
 
 The top's grid was first set at the floorplan by a grid-only analysis at the
 early power estimate (run record "merida_pxb: drop of the top grid before

@@ -17,7 +17,11 @@ global route's repair then filled the sites again next to 25 leaf buffers.
 Both layouts below were built from the same placed top and the same
 partition (the release 1.1 partition), with the step switched off by setting
 the spacing and the padding to 0 in the first. The drop is the sign-off's
-power and drop checks (``--only power,ir``) with the partition's own power.
+power, drop and levels checks (``--only levels,power,ir``), with each
+partition at the power of its own whole sign-off. A first reading with
+``--only power,ir`` left the partitions' current out (the power check takes a
+hardened block's power from its report only with the levels check) and read
+0.58% to 0.59% on both layouts. It is not used.
 
 .. list-table::
    :header-rows: 1
@@ -27,38 +31,38 @@ power and drop checks (``--only power,ir``) with the partition's own power.
      - nearest other leaf, least and median
      - leaf buffers abutting a logic cell
      - setup SS, hold FF (flow's final report)
-     - top's own power
+     - power
      - worst drop VDD, VSS
    * - leaf buffers where the tree builder put them
      - 0 of 226
      - 1.65 um, 4.31 um
      - 103
      - +37.1 ps, +4.3 ps
-     - 24.94 mW
-     - 0.584%, 0.591%
+     - 539.09 mW
+     - 0.870%, 0.917%
    * - spread (the flow, release 1.1)
      - 107 of 226
      - 4.48 um, 5.08 um
      - 0
      - +57.2 ps, +6.0 ps
-     - 25.87 mW
-     - 0.591%, 0.582%
+     - 540.02 mW
+     - 0.804%, 0.932%
 
-The worst place of both rails, in both layouts, is the tree's root buffer
-``clkbuf_0_clk_trunk_2`` at the die's centre (250.83, 128.25 um), which is
-not a leaf and is not moved. Spreading took the east end's hot spot out of
-the ten worst places: ``clkbuf_6_7__f_clk_trunk_2`` at (474.50, 126.36 um)
-read 4.13 mV on VSS (second worst) and 3.48 mV on VDD before, and the leaf
-buffers at x = 452 to 456 um that stood in the lists before are gone from
-them after. The worst figure moved by less than 0.01 points either way. The
-ten worst places of each rail and the maps are in the IR drop description.
+Before, the worst place of both rails was a leaf buffer at the spine's east
+end: ``clkbuf_leaf_133_clk_trunk_2`` (455.52, 99.63 um) at 6.09 mV on VDD and
+``clkbuf_leaf_130_clk_trunk_2`` (452.87, 153.36 um) at 6.42 mV on VSS. After,
+those leaves read 5.61 mV and less, and the worst places are buffers of the
+tree's upper levels, which are not leaves and are not moved:
+``clkbuf_6_11__f_clk_trunk_2`` (274.27, 120.69 um) at 5.63 mV on VDD and
+``clkbuf_6_6__f_clk_trunk_2`` at the west end (6.21, 123.12 um) at 6.52 mV
+on VSS. VDD fell by 0.07 points and VSS rose by 0.02 points. The ten worst
+places of each rail and the maps are in the IR drop description.
 
 The setup slack differs by 20 ps between the two layouts, more than the
 step's own moves would suggest (at most 5 um for a leaf), and the paths were
 not compared. The flow's own setup slack moved by similar amounts between
 other runs of this release.
 
-The root buffer and the first levels of the tree (``clkbuf_6_*``) are now the
-hottest cells of the spine. They were not moved, since they drive the whole
-tree and a move changes its balance. The drop there is 0.59% against the
-top's 2.1%.
+The upper levels of the tree are now the hottest cells of the spine. They
+were not moved, since they drive the whole tree and a move changes its
+balance. The drop there is 0.80% and 0.93% against the top's 2.1%.

@@ -60,8 +60,8 @@ merida_pxb-outline-1.1,merida_pxb,final,52.0,0,6.0,,0,,"spine 59.4 um on the fir
 merida_pxb-outline-1.1,merida_pxb,floorplan,,,,,,,"grid-only drop at 536.5 mW: 1.0 floorplan 2.54% VDD 2.48% VSS; 1.1 with three M9 pairs a column 3.04% 2.92%; pair between columns 3.00% 2.87%; four pairs a column 2.74% 2.69% (chosen)"
 pxb_source-leaf-buffers,pxb_source,final,11.3,0,6.7,,0,,"first release 1.1 build: whole sign-off SIGNOFF FAIL, 27 passed, ir failed (VSS 0.315%, 2.21 mV at clkbuf_leaf_74_clk)"
 pxb_source-leaf-buffers,pxb_source,final,30.1,0,5.9,,0,,"leaf clock buffers centred on VDD straps, 4 sites padding: sign-off --only power,ir 0.280% VDD 0.274% VSS, 85.69 mW"
-merida_pxb-clock-buffers,merida_pxb,final,37.1,0,4.3,,0,,"release 1.1 partition, leaf clock buffers where the tree builder put them: sign-off power and drop 24.94 mW, 0.584% VDD 0.591% VSS at clkbuf_0_clk_trunk_2"
-merida_pxb-clock-buffers,merida_pxb,final,57.2,0,6.0,,0,,"spread leaf buffers (the flow): 25.87 mW, 0.591% VDD 0.582% VSS at clkbuf_0_clk_trunk_2; east-end hot spot out of the ten worst"
+merida_pxb-clock-buffers,merida_pxb,final,37.1,0,4.3,,0,,"release 1.1 partition, leaf clock buffers where the tree builder put them: sign-off levels, power and drop 539.09 mW, 0.870% VDD at clkbuf_leaf_133, 0.917% VSS at clkbuf_leaf_130"
+merida_pxb-clock-buffers,merida_pxb,final,57.2,0,6.0,,0,,"spread leaf buffers (the flow): 540.02 mW, 0.804% VDD at clkbuf_6_11__f, 0.932% VSS at clkbuf_6_6__f (not leaves)"
 pxb_source-signoff,pxb_source,final,65.6,0,9.4,,0,8566,"release 1.1 build, one make signoff in a clean clone: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed; drop 0.280% VDD 0.274% VSS; 85.69 mW"
 merida_pxb-signoff,merida_pxb,final,54.1,0,4.9,,0,4171,"release 1.1 build, the same make signoff: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; drop 0.80% VDD, 0.93% VSS; 540.0 mW; make check-top-drop fails at 2.33% VDD, 2.24% VSS"
 both-drc-samples,pxb_source,final,,,,,0,,"drc --seed 1 to 4 on the release layout: 0 markers beyond the stock rules each; 102 of 160 windows with the whole run's draw"
