@@ -66,3 +66,5 @@ pxb_source-signoff,pxb_source,final,65.6,0,9.4,,0,8566,"release 1.1 build, one m
 merida_pxb-signoff,merida_pxb,final,54.1,0,4.9,,0,4171,"release 1.1 build, the same make signoff: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; drop 0.80% VDD, 0.93% VSS; 540.0 mW; make check-top-drop fails at 2.33% VDD, 2.24% VSS"
 both-drc-samples,pxb_source,final,,,,,0,,"drc --seed 1 to 4 on the release layout: 0 markers beyond the stock rules each; 102 of 160 windows with the whole run's draw"
 both-drc-samples,merida_pxb,final,,,,,0,,"drc --seed 1 on the release layout: 0 markers beyond the stock rules; 403 of 1,326 windows with the whole run's draw"
+merida_pxb-own-drop-check,merida_pxb,final,56.3,0,6.0,,,,"five M9 pairs a bump column: make check-top-drop 2.262% VDD 2.188% VSS, fails"
+merida_pxb-own-drop-check,merida_pxb,final,56.4,0,6.0,,,,"five M9 pairs a column and one between columns: make check-top-drop 2.235% VDD 2.163% VSS, fails"
