@@ -20,17 +20,15 @@ add_pdn_stripe -grid core -layer M7 -width $top_strap_width -spacing $top_strap_
   -pitch $top_strap_pitch -offset $m7_offset -starts_with GROUND -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0 -snap_to_grid
 
-# M9 straps stand in pairs under each bump column, so that every pad covers straps of both
-# rails, and optionally in pairs midway between the columns.
-set pair_pitch [expr {2 * ($m9_width + $m9_spacing)}]
-foreach column [bump_columns $die_width] {
-  foreach {centre pairs} [list $column $m9_pairs_per_pad [expr {$column + $bump_pitch / 2.0}] $m9_pairs_between] {
-    if {$pairs == 0} continue
-    set left [expr {$centre - ($pairs * $pair_pitch - $m9_spacing) / 2.0}]
-    add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $pair_pitch \
-      -offset [expr {$left + $m9_width / 2.0 - $core_left}] -number_of_straps $pairs -starts_with POWER
-  }
-}
+# M9 stands in pairs over the whole die, m9_pairs_per_bump to a bump pitch, so that every pad sees
+# the same straps. The phase puts the pad's m9_pairs_per_pad straps of each rail wholly under it:
+# the first VDD strap's centre stands m9_first_strap west of each bump column.
+set pair_pitch [expr {$bump_pitch / $m9_pairs_per_bump}]
+set column0 [lindex [bump_columns $die_width] 0]
+set first [expr {$column0 - $m9_first_strap}]
+set first [expr {$first - floor(($first - $core_left - $m9_width / 2.0) / $pair_pitch) * $pair_pitch}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$pair_pitch / 2.0 - $m9_width}] \
+  -pitch $pair_pitch -offset [expr {$first - $core_left}] -starts_with POWER
 
 # The V8 arrays, and the V6 arrays of the stacks down to the rails and to the partitions, are
 # spread to the cut pitches that the kit's rules want, since the default packs them 34 nm apart.

@@ -27,12 +27,16 @@ set test_pin_span 3.0
 # supply grid and bumps
 set bump_pitch 50.0
 set bump_pad 20.0
-set m9_width 1.6
-set m9_spacing 1.04
-# Four pairs under each pad: the outer bump columns stand 27.7 um from the die's ends, and the
-# grid-only estimate at the virus power fell from 3.04% to 2.74% (VDD) with the fourth pair.
+# M9 pairs over the whole die, ten to a bump pitch (5.0 um, 1.02 um apart), phased so that every
+# pad covers four straps of its rail wholly; in release 1.1 M9 stood only under the bump columns,
+# in groups 0.08 um wider than a pad, so each pad fed three of its four straps (run record
+# "merida_pxb: the own drop check on the 1.1 die").
+set m9_width 1.48
 set m9_pairs_per_pad 4
-set m9_pairs_between 0
+set m9_pairs_per_bump 10
+set m9_first_strap 8.5
+# a pad joins each strap under it over its whole length: feed points 1.6 um apart
+set bump_feed_step 1.6
 set m8_width 1.6
 set m8_spacing 1.04
 set m8_pitch 5.28
