@@ -66,6 +66,8 @@ dict for {name hold_slack} $hold {
 }
 close $report
 puts "ports: $inserted delay cells inserted, $short pins without room"
+# a geometry pin that misses hold at FF and has no room for a delay cell stops the stage
+if {$short} { error "ports: $short geometry pins miss the hold margin at FF with no room for a delay cell, see ports.rpt" }
 
 # only the new cells move
 set locked {}
