@@ -62,9 +62,12 @@ pxb_source-leaf-buffers,pxb_source,final,11.3,0,6.7,,0,,"first release 1.1 build
 pxb_source-leaf-buffers,pxb_source,final,30.1,0,5.9,,0,,"leaf clock buffers centred on VDD straps, 4 sites padding: sign-off --only power,ir 0.280% VDD 0.274% VSS, 85.69 mW"
 merida_pxb-clock-buffers,merida_pxb,final,37.1,0,4.3,,0,,"release 1.1 partition, leaf clock buffers where the tree builder put them: sign-off levels, power and drop 539.09 mW, 0.870% VDD at clkbuf_leaf_133, 0.917% VSS at clkbuf_leaf_130"
 merida_pxb-clock-buffers,merida_pxb,final,57.2,0,6.0,,0,,"spread leaf buffers (the flow): 540.02 mW, 0.804% VDD at clkbuf_6_11__f, 0.932% VSS at clkbuf_6_6__f (not leaves)"
-pxb_source-signoff,pxb_source,final,65.6,0,9.4,,0,8566,"release 1.1 build, one make signoff in a clean clone: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed; drop 0.280% VDD 0.274% VSS; 85.69 mW"
-merida_pxb-signoff,merida_pxb,final,54.1,0,4.9,,0,4171,"release 1.1 build, the same make signoff: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; drop 0.80% VDD, 0.93% VSS; 540.0 mW; make check-top-drop fails at 2.33% VDD, 2.24% VSS"
+pxb_source-signoff,pxb_source,final,65.6,0,9.4,,0,8566,"first release 1.1 build (commit Partition: leaf clock buffers centred ...), one make signoff in a clean clone: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed; drop 0.280% VDD 0.274% VSS; 85.69 mW"
+merida_pxb-signoff,merida_pxb,final,54.1,0,4.9,,0,4171,"first release 1.1 build, the same make signoff: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; drop 0.80% VDD, 0.93% VSS; 540.0 mW; make check-top-drop fails at 2.33% VDD, 2.24% VSS"
 both-drc-samples,pxb_source,final,,,,,0,,"drc --seed 1 to 4 on the release layout: 0 markers beyond the stock rules each; 102 of 160 windows with the whole run's draw"
 both-drc-samples,merida_pxb,final,,,,,0,,"drc --seed 1 on the release layout: 0 markers beyond the stock rules; 403 of 1,326 windows with the whole run's draw"
 merida_pxb-own-drop-check,merida_pxb,final,56.3,0,6.0,,,,"five M9 pairs a bump column: make check-top-drop 2.262% VDD 2.188% VSS, fails"
 merida_pxb-own-drop-check,merida_pxb,final,56.4,0,6.0,,,,"five M9 pairs a column and one between columns: make check-top-drop 2.235% VDD 2.163% VSS, fails"
+merida_pxb-own-drop-check,merida_pxb,final,,,,,,,"first 1.1 layout, sources only: fourth strap of each pad fed at three points 2.258% VDD 2.173% VSS; three straps along the pad 2.134% 2.079%; four straps along the pad 2.102% 2.042%"
+merida_pxb-own-drop-check,merida_pxb,irgrid,,,,,,,"grid-only at 536.5 mW: four pairs a column 1.02 um apart, fed along the pad 2.50% VDD 2.42% VSS; M9 pairs every 5.0 um over the die, three points 2.15% 2.25%; the same fed along the pad 2.06% 2.16%"
+merida_pxb-own-drop-check,merida_pxb,final,57.2,0,6.1,,,,"M9 pairs every 5.0 um over the die, each pad feeding four straps along its length: make check-top-drop 1.622% VDD 1.667% VSS, pass; sign-off drop 0.626% VDD 0.674% VSS (--only levels,power,ir)"
