@@ -360,7 +360,12 @@ build.
        four M9 pairs under its pads instead of three (2.74% and 2.69%). A
        pair midway between the columns gained 0.04 points and was left out.
        The drop of the 1.1 layouts is measured by the sign-off and by
-       ``make check-top-drop``.
+       ``make check-top-drop``. The first 1.1 build failed the own check
+       (2.33%), at the corners that DR-29 names, and each pad fed only three
+       of its four straps; release 1.1 has M9 pairs every 5.0 um over the
+       whole die, each pad feeding four straps along its length (2.06% and
+       2.16% grid-only, 1.62% and 1.67% by the own check on the routed
+       layout).
      - IR drop description
    * - DR-30
      - minor
@@ -375,8 +380,9 @@ build.
        buffers and delay cells was taken from an older layout.
      - The release 1.1 strips hold 92.0 um2 of cells (122 delay cells) in
        2,038 um2 of rows, 4.5%. The 1.0 strips held 103.2 um2 in 4,265 um2.
-       The port step still skips a pin that finds no room instead of
-       failing, which stays open.
+       The port step now stops on a pin that misses hold with no room for
+       a delay cell, instead of skipping it; seen to stop with a 400 ps
+       setup margin (150 pins).
      - the top's hold at FF at sign-off
    * - DR-32
      - minor

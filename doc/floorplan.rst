@@ -320,10 +320,17 @@ over the whole outline, VDD and VSS alternating in a checkerboard. On the
 505.44 x 252.72 um die that is a grid of 10 by 5 bumps, 25 for each rail, or
 one bump of a rail per 5,109 um2, centred on the die, so the outer columns
 stand 27.7 um from the die's west and east ends (15.4 um on the 1.0 die).
-Each bump is a 20 um pad, fed where the M9 straps pass under it. The M7 pairs
-stand at 10.368 um, the M8 pairs at 5.28 um, and four M9 pairs lie under each
-bump column. The fourth pair was added for the 1.1 die, on the grid-only
-analysis below.
+Each bump is a 20 um pad, fed along every M9 strap of its rail that lies
+wholly under it. The M7 pairs stand at 10.368 um and the M8 pairs at 5.28 um.
+M9 carries power only, since the top's signals stay at or below M7, so its
+pairs cover the whole die: straps 1.48 um wide, 1.02 um apart, a pair every
+5.0 um, ten pairs to a bump pitch, phased so that every pad covers four
+straps of its rail wholly. The first 1.1 build had four M9 pairs under each
+bump column and none between, in groups 0.08 um wider than a pad, so each pad
+fed three of its four straps and the die's corners away from a bump of their
+rail drew their current along a few straps; the project's own drop check
+failed there at 2.33% (run record "merida_pxb: the own drop check on the 1.1
+die").
 
 The static drop is limited to 3% of the supply per rail at 1.25 times the
 power of the power-virus workload, so 2.4% at virus power. Static drop is
@@ -376,12 +383,22 @@ sign-off's drop check holds the grid to its share.
    * - 505.44 x 252.72 um, with a pair midway between columns
      - 3.00%
      - 2.87%
-   * - 505.44 x 252.72 um, four M9 pairs a column (release 1.1)
+   * - 505.44 x 252.72 um, four M9 pairs a column (first 1.1 build)
      - 2.74%
      - 2.69%
+   * - 505.44 x 252.72 um, M9 pairs every 5.0 um over the whole die, fed at
+       three points a strap
+     - 2.15%
+     - 2.25%
+   * - 505.44 x 252.72 um, M9 pairs every 5.0 um, each pad feeding its four
+       straps along its length (release 1.1)
+     - 2.06%
+     - 2.16%
 
-On the wider die the worst places are the east partitions' supply points and
-the rows at the die's east end, beyond the last bump column.
+With M9 only under the bump columns, the worst places were the east
+partitions' supply points and the rows at the die's east end, beyond the last
+bump column. With M9 over the whole die they are the die's corners that lie
+farthest from a bump of their rail.
 
 Clock
 -----

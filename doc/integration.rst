@@ -215,8 +215,11 @@ Power
 -----
 
 Power comes from bumps on a 50 um pitch over the whole outline, VDD and VSS
-alternating in a checkerboard. Each bump is a 20 um pad, fed where the M9
-straps of its rail pass under it. The array takes as many columns and rows as
+alternating in a checkerboard. Each bump is a 20 um pad over M9, which
+holds a pair of 1.48 um straps every 5.0 um over the whole die, so that every
+pad covers four straps of its own rail wholly and joins them along its whole
+length; the sign-off's sources (signoff/merida_pxb.bumps.toml) put a feed
+point every 1.6 um along each of them. The array takes as many columns and rows as
 fit with every pad inside the die and is centred on it. On the 505.44 x
 252.72 um outline that gives 10 columns at x = 27.72 + 50i um and 5 rows at
 y = 26.36 + 50j um, or 50 bumps, 25 a rail. The bump at column i and row j is

@@ -82,9 +82,12 @@ Top
 
 The top's grid has M1 and M2 rails in its own rows, M7 pairs at a pitch of
 10.368 um over the whole die (10.512 um in release 1.0), M8 pairs at 5.28 um
-and four M9 pairs under each bump column (three in 1.0), fed where the M9
-straps of a rail pass under its bumps. Each partition joins it where an M7 strap crosses one of the
-partition's M6 supply straps of the same rail.
+and M9 pairs every 5.0 um over the whole die. Each pad covers four M9 straps
+of its rail wholly and feeds them along its whole length, a feed point every
+1.6 um. Release 1.0 had three M9 pairs under each bump column and nothing
+between the columns, and the first 1.1 build four, of which each pad fed
+three (floorplan description). Each partition joins the grid where an M7
+strap crosses one of the partition's M6 supply straps of the same rail.
 
 The partition's abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,38 +135,72 @@ each partition's current at 330 points a rail (22 straps of 15 pieces on the
      - 1.83
      - the partitions' pins (``u_source5`` on VDD, ``u_source0`` on VSS)
      - own check on the same layout
-   * - at the middle of each designed piece (sign-off), release 1.1
+   * - at the middle of each designed piece (sign-off), first 1.1 build
      - 0.80
      - 0.93
      - the tree's buffers ``clkbuf_6_11__f_clk_trunk_2`` (274.27, 120.69 um)
        on VDD and ``clkbuf_6_6__f_clk_trunk_2`` (6.21, 123.12 um) on VSS
-     - whole sign-off of the release 1.1 build (README, Release 1.1)
-   * - the layout tool's solver (``make check-top-drop``), release 1.1
+     - whole sign-off of the first 1.1 build (commit "Partition: leaf clock
+       buffers centred on their nearest VDD strap ...")
+   * - the layout tool's solver (``make check-top-drop``), first 1.1 build
      - 2.33
      - 2.24
-     - the partitions' middles (``u_source5`` at 418.92, 49.41 um on VDD,
-       ``u_source3`` on VSS)
+     - the east end of a south M6 strap of ``u_source5`` (496.5, 8.3 um) on
+       VDD, the west end of one of ``u_source3`` on VSS
      - own check on the same layout; fails, limit 2.1%
+   * - at the middle of each designed piece (sign-off), release 1.1
+     - 0.63
+     - 0.67
+     - the tree's buffers ``clkbuf_0_clk_trunk_2`` (250.83, 128.25 um) on
+       VDD and ``clkbuf_6_6__f_clk_trunk_2`` (6.21, 123.12 um) on VSS
+     - whole sign-off of the release 1.1 build (README, Release 1.1)
+   * - the layout tool's solver (``make check-top-drop``), release 1.1
+     - 1.62
+     - 1.67
+     - the pins of ``u_source5`` (VDD) and ``u_source3`` (VSS)
+     - own check on the same layout
 
 On release 1.0 the own check read about 0.8 to 0.9 points more than the
-sign-off's check, and on release 1.1 about 1.3 to 1.5 points more, over the
-2.1% limit, so ``make check-top-drop`` fails on the 1.1 layout while the
-sign-off's check passes. The 1.1 die moved the centred bump array relative
-to the partitions, and the solver draws each partition's current near its
-middle; how much of the rise each of these takes was not separated.
+sign-off's check, and on the first 1.1 build about 1.3 to 1.5 points more,
+over the 2.1% limit. The solver's network of that layout, written as a SPICE
+deck and solved again, holds each partition's current as 10,758 equal sinks
+on the nodes of its M6 pin pieces, so it does draw the current along the
+pins; its voltage file prints each block at its centre with the voltage of
+its worst node. That node was the end of a partition's M6 strap at a corner
+of the die that lies far from a bump of its rail, and 14.9 of its 16.3 mV lay
+on M9, which then stood only under the bump columns, with one strap of each
+rail under every pad left unfed. With M9 over the whole die and every pad
+feeding four straps along its length, the own check reads 1.62% and 1.67%
+on the release 1.1 layout, and the sign-off's check 0.63% and 0.67% (run
+record "merida_pxb: the own drop check on the 1.1 die").
+
 The two solvers read the same layout, powers, feed points and sheet
-resistances. On the previous release build, which the comparison below was
+resistances. On the release build before 1.0, which the comparison below was
 made on, they agreed within 1 mV on average at the top's own cells (the own
 check 1.34 times the sign-off's), and the gap lay at the partitions: the own
 check read 12.9 mV at ``u_source5``'s supply pins, where the sign-off's check
-read 3.9 mV. The release build's own check reads the same 12.9 mV there; the
-cell-by-cell comparison was not repeated on it. The sign-off's check draws each partition's current at the middle of
-each of its 560 pieces, on M6, and the layout tool's solver spreads it over
-the nodes of the pin shapes by its own rule, and reports the block at its
-worst node, near the partition's middle. Neither solver's model of a
-hardened block was taken apart further, so which of the two lies nearer the
+read 3.9 mV. The cell-by-cell comparison was not repeated on the 1.1 layouts.
+The sign-off's check draws each partition's current at the middle of each of
+its 660 pieces (330 a rail), on M6, and the layout tool's solver spreads it
+evenly over every node of the pins, out to the ends of the straps beyond the
+last crossing, where the current must still pass along the M6 strap.
+Neither model was taken apart further, so which of the two lies nearer the
 silicon is not known. Both read under the top's 2.1%, and the sign-off's
 figure is the one signed off.
+
+The maps of the release 1.1 top, from its whole sign-off's drop files, show
+the spine only (the partitions are grey, as no cell pin of the top lies
+there). The worst places are buffers of the clock tree's upper levels near
+the crossbar (VDD) and at the west end (VSS); the ten worst of each rail are in
+the hot-spot table of the release 1.1 top beside this description.
+
+.. list-table:: Release 1.1 top, sign-off drop at virus power
+   :header-rows: 1
+
+   * - VDD, worst 4.38 mV (0.626%)
+     - VSS, worst 4.72 mV (0.674%)
+   * - .. image:: images/ir/merida_pxb_VDD_release.png
+     - .. image:: images/ir/merida_pxb_VSS_release.png
 
 Spine hot spots
 ~~~~~~~~~~~~~~~
@@ -240,7 +277,8 @@ Release 1.1 spreads the spine's leaf clock buffers in the top's clock tree
 stage: a leaf stands at least 5 um from the next, with nine free sites on
 each side, kept through every later legalization (run record "merida_pxb:
 spread leaf clock buffers"). Both layouts below share the placed top and the
-release 1.1 partition.
+release 1.1 partition, on the first 1.1 build's grid (M9 under the bump
+columns only).
 
 .. list-table:: Leaf clock buffers, sign-off levels, power and drop checks
    :header-rows: 1
@@ -256,7 +294,7 @@ release 1.1 partition.
      - leaf buffers at the spine's east end (``clkbuf_leaf_133_clk_trunk_2``
        on VDD, ``clkbuf_leaf_130_clk_trunk_2`` on VSS)
      - +37.1 ps, +4.3 ps
-   * - spread (release 1.1)
+   * - spread (first 1.1 build)
      - 0.804%
      - 0.932%
      - buffers of the tree's upper levels (``clkbuf_6_11__f_clk_trunk_2``
@@ -283,10 +321,12 @@ description. Spreading cleared the east end's leaf buffers, which set the
 worst place of both rails before, and took VDD's worst from 0.870% to 0.804%.
 The worst places are now buffers of the tree's upper levels, which are not
 leaves and were not moved, and VSS's worst rose by 0.02 points, at the west
-end. On the 1.1 die the top's drop is 0.1 to 0.2 points below release 1.0's
-at about the same power: the fourth M9 pair under each bump column, the
-spread leaves and the 5% longer spine all take part, and their shares were
-not separated.
+end. On the first 1.1 build the top's drop was 0.1 to 0.2 points below
+release 1.0's at about the same power: the fourth M9 pair under each bump
+column, the spread leaves and the 5% longer spine all took part, and their
+shares were not separated. Release 1.1's M9 over the whole die then took the
+sign-off's figure to 0.626% VDD and 0.674% VSS, with the same upper-level
+buffers worst.
 
 The top's grid was first set at the floorplan by a grid-only analysis at the
 early power estimate (run record "merida_pxb: drop of the top grid before

@@ -61,19 +61,34 @@ and a draw takes 266 of the 1,326.
      - markers beyond a stock block's
      - markers of the stock rules, not judged
      - time
-   * - whole sign-off of the release build (default draw)
+   * - whole sign-off of the first 1.1 build (default draw)
      - 266
      - 0
      - 448,513
      - in the whole run
-   * - ``--seed 1``
+   * - ``--seed 1``, first 1.1 build
      - 266
      - 0
      - 444,631
      - 4,481 s
+   * - default draw (``--only drc``), release 1.1 layout
+     - 266
+     - 0
+     - 448,505
+     - 4,252 s
+   * - ``--seed 1``, release 1.1 layout
+     - 266
+     - 0
+     - 444,621
+     - 5,436 s
 
-The two draws together covered 403 of the 1,326 windows, counted by the
-window's centre, and neither found a marker beyond the stock rules. The lists
+On each layout the two draws together covered 403 of the 1,326 windows,
+counted by the window's centre, and no draw found a marker beyond the stock
+rules. The release 1.1 layout (M9 pairs over the whole die) was drawn in a
+work folder whose top GDS, DEF, netlist and parasitics and partition GDS were
+byte for byte those of the release build (``cmp``), three runs of three cores
+side by side with the release build; the release build's whole sign-off drew
+the default windows again. The lists
 of the top's windows are in the runs' ``drc`` folders and are not copied
 here. The partition's lists follow.
 

@@ -2,21 +2,21 @@ name,figure,value
 merida_pxb,bench_triangle_interval_cycles,3
 merida_pxb,bench_virus_end_ns,2890.4
 merida_pxb,bench_virus_start_ns,670.4
-merida_pxb,cell_area_um2,4170.52
+merida_pxb,cell_area_um2,4171.6
 merida_pxb,core_area_um2,126102
 merida_pxb,die_area_um2,127735
 merida_pxb,die_aspect,2
 merida_pxb,excepted_endpoints,8432
 merida_pxb,exceptions,18
-merida_pxb,hold_slack_ns,0.004886
+merida_pxb,hold_slack_ns,0.005749
 merida_pxb,max_delays_ns,0.7407
 merida_pxb,multicycles,3
 merida_pxb,period_ns,0.7407
-merida_pxb,power_mw,540.018
-merida_pxb,setup_slack_ns,0.054052
+merida_pxb,power_mw,540.014
+merida_pxb,setup_slack_ns,0.053077
 merida_pxb,synth_cells,12830
 merida_pxb,timed_endpoints,21679
-merida_pxb,wire_length_um,482397
+merida_pxb,wire_length_um,482404
 pxb_source,bench_triangle_interval_cycles,3
 pxb_source,bench_virus_end_ns,2890.4
 pxb_source,bench_virus_start_ns,670.4
