@@ -351,13 +351,13 @@ between them.
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - 0.80% (VDD) and 0.93% (VSS) by the sign-off of the release 1.1 build,
+     - 0.63% (VDD) and 0.67% (VSS) by the sign-off of the release 1.1 build,
        with the partition's supply pins in pieces (IR drop description);
-       2.33% and 2.24% by ``make check-top-drop``, which fails
+       1.62% and 1.67% by ``make check-top-drop``
    * - whole die
      - from the bumps to any rail
      - 2.4%
-     - at most 1.21% (the two levels' worst added, release 1.1)
+     - at most 0.95% (the two levels' worst added, release 1.1)
 
 The grid-only drop analysis of the top floorplan (``make irgrid-top``) runs
 at the virus power that the sign-off measured on the release 1.0 layouts,
@@ -435,7 +435,7 @@ the starting one.
      - measured
    * - skew over both levels
      - at most 120 ps
-     - 79.3 ps at SS and 56.2 ps at FF, the spread of clock arrival over every register and macro
+     - 79.1 ps at SS and 56.1 ps at FF, the spread of clock arrival over every register and macro
        clock pin, flat, without uncertainty or derate (release 1.1 build)
    * - partition insertion delay
      - set by the partition's tree

@@ -44,10 +44,10 @@ buffer trunk along the spine to the die's centre, and a tree from there
 reaches the six partition clock pins and the spine registers. The top tree is
 balanced against the insertion delay of each partition, and the skew over
 every register of both levels is at most 120 ps. In the final layouts the
-clock reaches every register and macro clock pin of both levels between 465.4
-and 544.7 ps after the ``clk`` pin at the slow corner and between 262.3 and
-318.4 ps at the fast corner, read flat without uncertainty or derate, so the
-skew over both levels is 79.3 ps and 56.2 ps (release 1.1 build, README).
+clock reaches every register and macro clock pin of both levels between 466.3
+and 545.4 ps after the ``clk`` pin at the slow corner and between 262.7 and
+318.9 ps at the fast corner, read flat without uncertainty or derate, so the
+skew over both levels is 79.1 ps and 56.1 ps (release 1.1 build, README).
 
 Every crossing between ``clk`` and ``tck`` passes a two-flop synchronizer or is
 qualified by one. Each crossing is bounded to 740.7 ps with no hold check, and
@@ -246,11 +246,11 @@ and the board comes on top of it.
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - 0.80%, 0.93%
+     - 0.63%, 0.67%
    * - whole block
      - from the bumps to any rail
      - 2.4%
-     - 1.21% (the two levels' worst added)
+     - 0.95% (the two levels' worst added)
 
 The final figures are those of the sign-off's drop check at each level. The
 power at the virus workload is 85.7 mW a partition and 25.9 mW for the top's
@@ -397,15 +397,15 @@ Timing results
    * - figure
      - final layouts of release 1.1
    * - top setup slack at 740.7 ps, slow corner, every mode
-     - +54.1 ps
+     - +53.1 ps
    * - top hold slack, fast corner, every mode
-     - +4.9 ps
+     - +5.7 ps
    * - partition setup slack, slow corner, every mode
      - +65.6 ps
    * - partition hold slack, fast corner, every mode
      - +9.4 ps
    * - setup and hold slack read flat over both levels
-     - +10.2 ps and +9.5 ps
+     - +7.3 ps and +9.1 ps
 
 Views
 -----
@@ -532,11 +532,10 @@ when every one of them fails.
      - the partition's ``func`` SDC with the port ``geo_kpar`` named
        ``geo_kparity``
 
-On the release build (README, Release 1.0), ``make handoff`` passed every
-check. Each Liberty view lay within 1 ps of its level's routed timing: the
-partition's within 0.65 ps at the slow corner and 0.49 ps at the fast one,
-the top's within 1.25 ps and 0.83 ps, in clock-to-output (release 1.1
-build). ``make
+On the release 1.1 build (README, Release 1.1), ``make handoff`` passed
+every check. Each Liberty view lay within 1.3 ps of its level's routed
+timing: the partition's within 0.65 ps at the slow corner and 0.49 ps at the
+fast one, the top's within 1.25 ps and 0.88 ps, in clock-to-output. ``make
 check-handoff-bad`` saw each check fail on its bad input there.
 
 Each GDS holds only layers of the kit: those of the kit's cells, the routing

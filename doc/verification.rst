@@ -426,9 +426,9 @@ Results
 
 The last run read the final layouts of both levels of the release 1.1 build
 (README, Release 1.1), with the parasitics that their flows extract, and the
-drop and power files of both levels' whole sign-off runs, in the same clone.
-``check-top-drop`` stopped that make run, and the checks still to start ran
-next in the same clone on the same files.
+drop and power files of both levels' whole sign-off runs, in the same clone,
+as the last step of its ``make signoff``; the equivalence proofs ran next in
+the same clone on the same files.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ next in the same clone on the same files.
      - pass, see below
    * - ``check-vt``
      - final top and partition
-     - pass, no SLVT cells (246,785 RVT and 72,797 LVT in the die)
+     - pass, no SLVT cells (246,801 RVT and 72,799 LVT in the die)
    * - ``check-top-floorplan``
      - final top, partition abstract
      - pass, 505.44 x 252.72 um (aspect 2.0000), channels 8.208 um, 3,960
@@ -465,8 +465,9 @@ next in the same clone on the same files.
      - pass, maps and hot spots of both levels
    * - ``check-top-drop``
      - final top, the sign-off's powers
-     - fails, 2.328% VDD at ``u_source5`` and 2.244% VSS at ``u_source3``
-       against 2.1% (README, Open items)
+     - pass, 1.622% VDD at ``u_source5`` and 1.667% VSS at ``u_source3``
+       against 2.1% (2.328% and 2.244% on the first 1.1 build's grid, run
+       record "merida_pxb: the own drop check on the 1.1 die")
    * - ``prove-source``
      - final partition
      - pass (equivalent, with ``scan_en`` at 0 and the eight register files
@@ -485,19 +486,27 @@ arrivals.
    * - figure
      - value
    * - setup slack, ``func`` and ``bist``, slow
-     - 10.2 ps (``u_bist_control.fail_centre[3]`` to ``u_tap.dr_shift[9]``, a
-       ``clk`` to ``tck`` crossing bounded to one ``clk`` period)
+     - 7.3 ps (``u_source1/u_ingress.geo_ready`` to the output
+       ``geo1_ready``, through three of the top's hold buffers, against the
+       port's budget)
    * - setup slack, ``shift``, slow
-     - 389.0 ps
+     - 388.8 ps (``u_bist_control.fail_centre[3]`` to ``u_tap.dr_shift[9]``,
+       a ``clk`` to ``tck`` crossing bounded to one ``clk`` period)
    * - hold slack, slow and fast
-     - 51.0 ps and 9.7 ps (``func``, ``bist``), 28.6 ps and 9.5 ps
-       (``shift``)
+     - 49.1 ps and 9.1 ps (``func``, ``bist``), 28.6 ps and 9.1 ps
+       (``shift``), at FF ``geo0_data[77]`` into
+       ``u_source0/u_ingress.arrival[77]``
    * - clock skew over the hierarchy, ``clk``
-     - 79.3 ps at SS (465.4 to 544.7 ps), 56.2 ps at FF (262.3 to 318.4 ps)
+     - 79.1 ps at SS (466.3 to 545.4 ps), 56.1 ps at FF (262.7 to 318.9 ps)
    * - clock skew over the hierarchy, ``tck``
-     - 31.6 ps at SS, 19.5 ps at FF
+     - 31.6 ps at SS, 19.6 ps at FF
    * - launch-to-capture skew with uncertainty and derates
-     - 114.3 ps (setup), 96.2 ps (hold)
+     - 114.5 ps (setup), 96.4 ps (hold)
+
+The first 1.1 build's worst flat setup, 10.2 ps, lay on the same output
+path (``geo1_ready``); this description and the README gave it as the BIST
+status crossing into ``u_tap.dr_shift``, which is the worst path of the
+``tck`` group (389.0 ps then, 388.8 ps now) and not the worst of the mode.
 
 An earlier reading took the layout stages' own constraints hook, whose extra
 margins read the partition about 65 ps worse than the sign-off does, and
