@@ -71,3 +71,6 @@ merida_pxb-own-drop-check,merida_pxb,final,56.4,0,6.0,,,,"five M9 pairs a column
 merida_pxb-own-drop-check,merida_pxb,final,,,,,,,"first 1.1 layout, sources only: fourth strap of each pad fed at three points 2.258% VDD 2.173% VSS; three straps along the pad 2.134% 2.079%; four straps along the pad 2.102% 2.042%"
 merida_pxb-own-drop-check,merida_pxb,irgrid,,,,,,,"grid-only at 536.5 mW: four pairs a column 1.02 um apart, fed along the pad 2.50% VDD 2.42% VSS; M9 pairs every 5.0 um over the die, three points 2.15% 2.25%; the same fed along the pad 2.06% 2.16%"
 merida_pxb-own-drop-check,merida_pxb,final,57.2,0,6.1,,,,"M9 pairs every 5.0 um over the die, each pad feeding four straps along its length: make check-top-drop 1.622% VDD 1.667% VSS, pass; sign-off drop 0.626% VDD 0.674% VSS (--only levels,power,ir)"
+pxb_source-signoff,pxb_source,final,65.6,0,9.4,,0,8566,"release 1.1 build at the 1.1 commit, one make signoff in a clean clone: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed; layout byte for byte the first 1.1 build's; drop 0.280% VDD 0.274% VSS; 85.69 mW"
+merida_pxb-signoff,merida_pxb,final,53.1,0,5.7,,0,4172,"release 1.1 build, the same make signoff: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; M9 pairs over the whole die; drop 0.626% VDD 0.674% VSS; 540.0 mW; make check-top-drop 1.622% VDD 1.667% VSS, pass; every own check passes"
+both-drc-samples,merida_pxb,final,,,,,0,,"release 1.1 layout (M9 over the die): default draw and --seed 1, 266 windows each, 0 markers beyond the stock rules; 403 of 1,326 windows together"
