@@ -148,9 +148,11 @@ Top ports (``merida_pxb``)
      - west
      - OR of every sticky error bit
 
-Parameters: ``CREDITS`` (16) and ``IDCODE``
-(``32'h1A75_0001``, whose manufacturer field [11:1] is set at chip
-integration).
+Parameters: ``CREDITS`` (16) and ``IDCODE``, the identification code. The
+default of ``IDCODE`` is ``32'h1A75_0001``, with 1 in the version field
+``[31:28]``. Revision B: the default is ``32'h2A75_0001``, with version 2, and
+nothing else in the test access port changes. The manufacturer field
+``[11:1]`` is set at chip integration.
 
 Partition ports (``pxb_source``)
 --------------------------------
@@ -238,7 +240,7 @@ port reset. Capture-IR loads ``0001``.
      - bits
    * - IDCODE
      - ``0001``
-     - identification
+     - identification code, the value of ``IDCODE``
      - 32
    * - BIST_CTRL
      - ``0100``

@@ -11,6 +11,13 @@ credit-based 6x5 crossbar: two local rasterizer ports and three die-to-die
 link ports. The block is built in ASAP7 at 1.35 GHz (740.7 ps) as two levels,
 the partition hardened once and placed six times, and the top.
 
+The block exists in two revisions, A and B, and both are products. Revision B
+is made in metal only on the released layout of revision A and differs in two
+points. A partition treats a triangle beat with a non-zero reserved field as a
+sequence error, and the version field ``[31:28]`` of the IDCODE register reads
+2 instead of 1, which is how software tells the revisions apart. Every rule in
+this document holds for both revisions unless it is marked as revision B.
+
 The port and register tables, and every rule that the testbench checks, are in
 the interface description (doc/interface.rst). This document gives the
 behaviour, the pipelines and the derivation of every size and margin.
@@ -40,7 +47,8 @@ carries one even parity bit per data byte (``geoN_par[i]`` is the XOR of
    * - 1
      - triangle
      - ``[31:0]`` vertex 0, ``[63:32]`` vertex 1, ``[95:64]`` vertex 2,
-       ``[111:96]`` order tag, ``[127:112]`` reserved (sent as zero)
+       ``[111:96]`` order tag, ``[127:112]`` reserved (sent as zero, and
+       checked in revision B as described below)
    * - 2
      - configuration
      - opcode in ``[3:0]``, operands as in the configuration table
@@ -56,6 +64,14 @@ that vertex's quarters 0 and 1 are lost. A beat whose kind fails its parity is
 still processed as the kind it carries, and a reserved kind is dropped. Both
 poison every later flit, so the receiver never takes a misaligned record as
 good.
+
+Revision B: a triangle beat whose reserved field ``[127:112]`` is not zero is
+a sequence error. The beat is still processed as a triangle. Every flit of
+that triangle and every later flit until ``rst_n`` is poisoned, and the
+partition's sticky error bit is set (``err`` and its ERR_STATUS bit), as for a
+kind parity error. Configuration and vertex beats are not checked. A reserved
+byte that fails its parity while the field is zero is handled as in revision
+A, which does not check the value of the field.
 
 In the first beat of a record, bits [31:0] hold the screen x coordinate and
 bits [63:32] the y coordinate, both unsigned integers in pixels. The record is
@@ -449,6 +465,10 @@ A poisoned flit leaves with its header parity bit ``*_par[16]`` inverted.
    * - kind parity, reserved kind, sequence error, configuration parity,
        counter error
      - every later flit
+     - poison all, until ``rst_n``
+   * - revision B only: triangle beat with a non-zero reserved field
+       (a sequence error)
+     - every flit of that triangle and every later flit
      - poison all, until ``rst_n``
 
 While the mirror is suspect, every triangle flit is poisoned. Setting it
