@@ -11,6 +11,7 @@ include tools/tools.mk
 include $(wildcard flow/*.mk)
 include $(wildcard protocol/*.mk)
 include $(wildcard checks/*.mk)
+include $(wildcard eco/*.mk)
 
 .PHONY: help
 help:
@@ -22,6 +23,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: lock bench-source bench-top early-source early-top layout-gate-source layout-gate-top ci signoff signoff-source signoff-top \
+  signoff-revision-a \
   check-ci-top-floorplan check-ci-bist
 
 lock:
@@ -48,6 +50,9 @@ layout-gate-source: abstract-source
 
 layout-gate-top: final-top
 	$(SIGNOFF) run signoff/merida_pxb.toml --only $(LAYOUT_GATE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-gate/merida_pxb
+
+OWN_CHECKS := check-scan check-xprop check-flat-timing check-vt check-ir check-top-drop check-top-floorplan \
+  check-bist-netlist
 
 # continuous integration: the README's test command
 # The partition's layout is the longest chain, so it starts first with its eight threads, and the
@@ -90,6 +95,12 @@ signoff-source: abstract-source
 signoff-top: final-top signoff-source check-bumps-top
 	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-signoff: signoff-top
-	$(MAKE) check-scan check-xprop check-flat-timing check-vt check-ir check-top-drop check-top-floorplan \
-	  check-bist-netlist
+# Revision A, the layouts of release 1.1: both whole sign-offs and the own checks on them.
+signoff-revision-a: signoff-top
+	$(MAKE) $(OWN_CHECKS)
+
+# Both revisions from a clean checkout: revision A's layouts, checked against release 1.1's hashes,
+# then revision B's change on them, its whole sign-off at both levels and the own checks on its
+# layouts. Revision A's sign-off runs by its own target.
+signoff: check-eco-base signoff-top-eco
+	$(MAKE) $(OWN_CHECKS) $(REVB_CHECKS)

@@ -113,10 +113,13 @@ check-vt: $(CHECK_SOURCE_NETLIST) $(CHECK_TOP_NETLIST)
 # drop maps and hot spots from the sign-off's drop files
 IR_BUILD   := $(CHECKS_BUILD)/ir
 IR_SIGNOFF ?= $(BUILD)/signoff
+# the sign-off runs of each level, by configuration name
+IR_SOURCE_RUN ?= pxb_source
+IR_TOP_RUN    ?= merida_pxb
 
 check-ir:
 	@status=0; \
-	for level in pxb_source merida_pxb; do \
+	for level in $(IR_SOURCE_RUN) $(IR_TOP_RUN); do \
 	  python3 checks/ir_map.py $(IR_SIGNOFF)/$$level/ir $(IR_BUILD) $$level || status=1; \
 	done; \
 	exit $$status
@@ -158,11 +161,12 @@ prove-top: final-top
 # their middles (signoff/pending). DROP_SCALE=2 doubles the partitions' power, as a bad input.
 DROP_BUILD := $(CHECKS_BUILD)/top_drop
 DROP_SCALE ?= 1
+DROP_DB    ?= $(BUILD)/merida_pxb/final/merida_pxb.odb
 check-top-drop:
 	@mkdir -p $(DROP_BUILD)
-	@DROP_DB=$(BUILD)/merida_pxb/final/merida_pxb.odb \
-	  DROP_TOP_POWER=$(IR_SIGNOFF)/merida_pxb/power/instances.tsv \
-	  DROP_PARTITION_MW="$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])' $(IR_SIGNOFF)/pxb_source/report.json)" \
+	@DROP_DB=$(DROP_DB) \
+	  DROP_TOP_POWER=$(IR_SIGNOFF)/$(IR_TOP_RUN)/power/instances.tsv \
+	  DROP_PARTITION_MW="$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])' $(IR_SIGNOFF)/$(IR_SOURCE_RUN)/report.json)" \
 	  DROP_BUMPS=signoff/merida_pxb.bumps.toml DROP_LIMITS=signoff/merida_pxb.limits.toml \
 	  DROP_VOLTS=0.7 DROP_SCALE=$(DROP_SCALE) DROP_DIR=$(DROP_BUILD) \
 	  $(call layout,checks/top_drop.tcl,$(DROP_BUILD)/top_drop.log); status=$$?; \
