@@ -41,9 +41,12 @@ early-source: place-source
 early-top: place-top
 	$(SIGNOFF) run signoff/merida_pxb.toml --early $(BUILD)/merida_pxb/place/merida_pxb.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early/merida_pxb
 
-# the routed layouts held to the sign-off's constraint, macro, supply, routing
-# and slack checks; a miss that signoff/pending lists leaves the run open
-LAYOUT_GATE := macros,grid,routing,sdc,constrained,exceptions,slack
+# The routed layouts held to the sign-off's macro, supply, routing and slack checks; a miss that
+# signoff/pending lists leaves the run open. The constraints' own checks (an unconstrained endpoint,
+# a constraint that matches nothing, exceptions) are left to the early runs on the placed layouts,
+# which read the same constraint files while the routing still runs; in the layout gate they were
+# the last checks to end (make check-ci-faults plants each fault once where CI judges it).
+LAYOUT_GATE := macros,grid,routing,slack
 
 layout-gate-source: abstract-source
 	$(SIGNOFF) run signoff/pxb_source.toml --only $(LAYOUT_GATE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-gate/pxb_source
@@ -56,9 +59,10 @@ OWN_CHECKS := check-scan check-xprop check-flat-timing check-vt check-ir check-t
 
 # continuous integration: the README's test command
 # The partition's layout is the longest chain, so it starts first with its eight threads, and the
-# benches, the early runs and the checks on each stage run beside it as soon as their stage is built.
+# benches (revision B's beside revision A's), the early runs and the checks on each stage run beside
+# it as soon as their stage is built.
 CI_CHECKS := layout-gate-source bench-source bench-top early-source check-floorplan-source prove-source \
-  early-top check-ci-top-floorplan prove-top layout-gate-top check-ci-bist
+  early-top check-ci-top-floorplan prove-top layout-gate-top check-ci-bist bench-source-eco bench-top-eco
 
 check-ci-top-floorplan: floorplan-top check-bumps-top
 	$(MAKE) check-top-floorplan TOP_FLOORPLAN_DEF=$(TOP_BUILD)/floorplan/merida_pxb.def \
