@@ -426,6 +426,50 @@ build.
        hold at the geometry pins is signed off with it.
      - open item of the README
 
+   * - DR-38
+     - serious
+     - Revision B, first plan: the testbench and model were revision A's. The
+       parity run flips bits 115 and 123 of two triangles (a nonzero
+       reserved field), which revision B poisons to the end, and the model
+       still expected one poisoned triangle: 84 errors on the revision B RTL.
+       The design descriptions listed runs that the bench lacked.
+     - The testbench patch of revision B: the model takes the rule, the
+       stimulus of every revision A run stays, and ``+test=reserved`` and
+       ``+test=idcode`` are added.
+     - revision B bench, twelve runs; run record of the revision B bench
+   * - DR-39
+     - serious
+     - Revision B, first plan: the frozen table listed the signal layers that
+       the change rewires, and the frozen check holds every layer it names
+       unchanged (11 of 16 items failed on M1 to M6).
+     - Every metal and via layer is held, with the rerouted nets listed as
+       exceptions, so no other wire may move.
+     - frozen check of both revision B runs
+   * - DR-40
+     - moderate
+     - Revision B, first plan: the top's goal of rerouted nets held no number,
+       so the configuration did not validate.
+     - The goal holds the 7 nets of the top's plan.
+     - revision B sign-off of ``merida_pxb`` (goals)
+   * - DR-41
+     - minor
+     - Revision B, first plan: the change stages timed without the extracted
+       wires, since timing reads them only once written and read back as
+       parasitics. The top's stage read -86.8 ps of setup.
+     - Both stages write the parasitics and read them back before their
+       reports.
+     - change stage reports against the sign-off's slack
+   * - DR-42
+     - minor
+     - Revision B: the new gates load the 16 reserved-field flops, which also
+       start the partition's longest paths (into the folded parity). The
+       flow's own slow-corner figure of those paths fell from 30.1 to 10.2 ps
+       (func) and from 25.4 to 3.9 ps (bist).
+     - None: the sign-off reads +85.5 ps (func) and +65.7 ps (bist) on the
+       revision B layout, against +85.5 and +65.6 ps on revision A. The
+       gates come from the nearest groups.
+     - revision B sign-off of ``pxb_source`` (slack)
+
 Found sound
 -----------
 
@@ -437,4 +481,13 @@ depth of every spine path, the commit order on the links, the pin count of
 each edge, and the room for hold buffers at the macro pin edges.
 
 A later change to the architecture is reviewed in the same way, and its cases
-are added to the table.
+are added to the table. Revision B's plan (cases DR-38 to DR-42) was read by a
+reviewer with no part in it while its first layouts were being built, so
+after the change stages had first run and before the whole sign-off runs. That reading also found
+sound: the RTL change against the rule in every case of a triangle beat
+(second half of a record, while not running, with a kind parity error, kind 3,
+configuration and vertex beats with bits in ``[127:112]``), the kind check as
+the one cell that computes it with two loads, the IDCODE capture term in every
+test access port state, the tie levels of the spare inputs left tied, the
+scan and hold paths of the new gates, and a reroute of the 45 listed nets
+alone.

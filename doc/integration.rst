@@ -547,6 +547,46 @@ already filled, so the cells and vias that both levels use are filled once.
 The partition's cell, which the top's DEF leaves empty, is filled from the
 partition's GDS.
 
+Revision B
+----------
+
+Revision B changes the release 1.1 layout in metal only. A partition treats a
+triangle beat with a nonzero reserved field ``[127:112]`` as a sequence error,
+and IDCODE reads ``32'h2A75_0001`` (version 2), which is how software tells the
+revisions apart. Every cell stands where it stood in release 1.1, with the
+same master, and the pins, the outline and the supply grid are unchanged, so
+the partition's LEF of revision B equals revision A's pin for pin
+(``make check-handoff-eco-pins``) and the chip's floorplan and pin plan stand
+for both revisions. The views of revision B are in
+``build/handoff/revision_b/LEVEL/`` (``make handoff-eco``), in the same form
+as revision A's.
+
+.. list-table:: Spare cells that revision B uses
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - function
+   * - ``pxb_source``
+     - ``spare_g036`` (beside the reserved-field flops, near 89, 83 um),
+       ``spare_g037`` (105, 83 um), ``spare_g028`` (beside the kind check,
+       89, 65 um), ``spare_g029`` (one NAND2, 106, 66 um)
+     - 6 NAND2x1, 4 NOR2x1, 4 AO22x1 as AND2, 1 AO22x1, 2 AO21x1 as AND2, 2
+       INVx2: 19
+     - a triangle with a nonzero reserved field clears the kind parity check
+       of the head beat
+   * - ``merida_pxb``
+     - ``spare_g030`` (265, 141 um, in the spine beside the test access port)
+     - AO21x1, INVx2, NOR2x1: 3
+     - bit 29 of the data register captures 1 and bit 28 captures 0 under
+       IDCODE
+
+Each partition keeps 621 of its 640 spare cells (120 flops among them), and
+the top keeps 357 of its 360. The groups named above have fewer gates left,
+so a later repair near the ingress of a partition takes its gates from the
+groups around them.
+
 Known limits
 ------------
 

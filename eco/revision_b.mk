@@ -272,3 +272,10 @@ handoff-eco: handoff-source-eco handoff-top-eco
 	$(MAKE) --no-print-directory -k check-handoff HANDOFF_CHECK_DIR=$(REVB_HANDOFF) \
 	  HANDOFF_CHECK_BUILD=$(CHECKS_BUILD)/handoff-revision-b
 	$(MAKE) --no-print-directory check-handoff-eco-pins
+
+# the hand-off checks' bad inputs on revision B's folder, and the pin check's
+.PHONY: handoff-eco-bad
+handoff-eco-bad:
+	$(MAKE) --no-print-directory check-handoff-bad HANDOFF_CHECK_DIR=$(REVB_HANDOFF) \
+	  HANDOFF_CHECK_BUILD=$(CHECKS_BUILD)/handoff-revision-b
+	$(MAKE) --no-print-directory check-handoff-eco-pins-bad
