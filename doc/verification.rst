@@ -512,6 +512,54 @@ An earlier reading took the layout stages' own constraints hook, whose extra
 margins read the partition about 65 ps worse than the sign-off does, and
 failed at -65.7 ps. The check reads plainly, as the sign-off does.
 
+Revision B
+----------
+
+Revision B's bench is the testbench patch applied to a copy (run record
+"Revision B testbench"): twelve runs, of which ``+test=reserved`` and
+``+test=idcode`` are new and fail on revision A, and the parity run keeps its
+stimulus with its expectation changed by the rule. Its whole sign-off at each
+level runs the bench on the RTL and on both netlists, coverage and mutants
+drawn from the patched RTL.
+
+The partition's mutants leave the same three survivors as revision A's, with
+the same reasons (section Mutant survivors): ``pxb_output_queues`` line 58,
+``pxb_packer`` line 138, and ``pxb_ingress`` line 234 of the patched copy,
+which is line 231 of revision A. At the top, the one survivor is
+revision A's too, ``pxb_tag_lookup`` line 66, and coverage is 99.6% of lines
+and 95.5% of branches.
+
+The own checks run on revision B's layouts with the same targets as revision
+A's, on the netlists written from revision B's final DEF files, its
+parasitics and its whole sign-off runs (``make checks-eco``, the last step of
+``make signoff``). In the release 1.2 build all of them passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on revision B
+   * - ``check-scan``
+     - pass, 13,981 flops in 16 chains (partition), 87,892 in 16 chains
+       (die)
+   * - ``check-xprop``
+     - pass, on the patched RTL
+   * - ``check-flat-timing``
+     - pass, +6.7 ps setup (the same ``geo1_ready`` output path as
+       revision A's +7.3 ps), +9.1 ps hold, skew 79.1 ps at SS and 56.1 ps at
+       FF
+   * - ``check-vt``
+     - pass, no SLVT cells (246,801 RVT and 72,799 LVT in the die)
+   * - ``check-top-floorplan``
+     - pass, as revision A's
+   * - ``check-ir``
+     - pass, worst 1.959 mV (partition VDD) and 4.721 mV (top VSS)
+   * - ``check-top-drop``
+     - pass, 1.622% VDD and 1.667% VSS against 2.1%
+   * - ``check-bist-netlist``
+     - pass, BIST passes clean at both levels and reads ``BIST fail
+       111111`` with the vertex macro fault, with revision B's bench
+
 Mutant survivors
 ----------------
 

@@ -74,3 +74,8 @@ merida_pxb-own-drop-check,merida_pxb,final,57.2,0,6.1,,,,"M9 pairs every 5.0 um 
 pxb_source-signoff,pxb_source,final,65.6,0,9.4,,0,8566,"release 1.1 build at the 1.1 commit, one make signoff in a clean clone: SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed; layout byte for byte the first 1.1 build's; drop 0.280% VDD 0.274% VSS; 85.69 mW"
 merida_pxb-signoff,merida_pxb,final,53.1,0,5.7,,0,4172,"release 1.1 build, the same make signoff: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; M9 pairs over the whole die; drop 0.626% VDD 0.674% VSS; 540.0 mW; make check-top-drop 1.622% VDD 1.667% VSS, pass; every own check passes"
 both-drc-samples,merida_pxb,final,,,,,0,,"release 1.1 layout (M9 over the die): default draw and --seed 1, 266 windows each, 0 markers beyond the stock rules; 403 of 1,326 windows together"
+revision-b-eco,pxb_source,eco,65.7,0,9.4,,0,8566,"release 1.2 build, revision B on the release 1.1 database: 19 spare gates of four groups, 45 nets rerouted as planned, no cell added, removed, resized or moved; SIGNOFF PASS 29 passed (pxb_source_eco), frozen 17 of 17; drop 0.280%; 85.69 mW; mutants 93.3% and 95.0%"
+revision-b-eco,merida_pxb,eco,53.6,0,5.1,,0,4172,"release 1.2 build, revision B on the release 1.1 database: 3 spare gates of spare_g030, 7 nets rerouted as planned, no cell added, removed, resized or moved; SIGNOFF PASS 30 passed (merida_pxb_eco), frozen 23 of 23, levels on the partition's revision B run; drop 0.626% VDD 0.674% VSS; 540.0 mW; own checks pass (flat +6.7/+9.1 ps)"
+revision-b-drc-windows,pxb_source,final,,,,,0,,"revision B layout: whole run's draw and --seed 1 to 6, 252 windows (116 of 160 different), clean; 27 of 45 changed nets wholly in checked windows"
+revision-b-drc-windows,merida_pxb,final,,,,,0,,"revision B layout: whole run's draw, 266 of 1,326 windows, clean; all 7 changed nets wholly in checked windows"
+ci-gate-faults,pxb_source,final,,,,,,,"make check-ci-faults on the release 1.1 partition: unconstrained endpoint and unmatched constraint caught by the early run, illegal macro by macros, unconnected supply by grid, unrouted net and short by routing, negative slack (600 ps clock) by slack"
