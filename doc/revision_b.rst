@@ -82,7 +82,8 @@ Sign-off
 
 Each level has a configuration of its own (``signoff/pxb_source_eco.toml``,
 ``signoff/merida_pxb_eco.toml``) with the same locked limits, a ``[frozen]`` table against the
-release 1.1 DEF (base layers, pins, pin order, outline and ports kept, signal layers free) and goals
-of no added, removed, resized or moved cell and at most the planned count of rerouted nets.
+release 1.1 DEF (base layers, pins, pin order, outline and ports kept, and every wire and via on
+every layer but those of the planned nets) and goals of no added, removed, resized or moved cell and
+at most the planned count of rerouted nets (45 in the partition, 7 at the top).
 Equivalence compares the ECO's netlist with revision B synthesized afresh. The top's configuration
 takes the partition's revision B GDS, views and sign-off report.
