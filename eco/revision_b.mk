@@ -255,10 +255,11 @@ handoff-top-eco: revb-abstract-top
 	  $(call revb_handoff_files,merida_pxb),\
 	  $(call revb_gather,merida_pxb,$(REVB_TOP)/final,$(REVB_TOP_ABSTRACT),$(revb_top_env)))
 
-# The partition's pins in revision B's LEF equal revision A's, so the chip's floorplan stands.
+# The partition's pins in revision B's LEF equal revision A's (its abstract, which make handoff
+# copies), so the chip's floorplan stands.
 REVB_PINS_LEF ?= $(REVB_HANDOFF)/pxb_source/pxb_source.lef
 check-handoff-eco-pins:
-	@python3 checks/lef_pins.py $(HANDOFF)/pxb_source/pxb_source.lef $(REVB_PINS_LEF)
+	@python3 checks/lef_pins.py $(SOURCE_VIEWS)/pxb_source.lef $(REVB_PINS_LEF)
 
 # the same check on a copy with one pin moved, which must fail
 check-handoff-eco-pins-bad:

@@ -195,7 +195,8 @@ Base hashes, from ``make check-eco-base`` in the release 1.2 build against relea
    * - ``merida_pxb.gds``
      - ``12e34dd556b16687909ddb9afbbece93f358f9799a09434182f6c6d8c2fddd3b``
 
-Revision B's GDS of the release 1.2 build equal those of the development build in which the change
+``make check-eco-base`` failed, as it must, on a copy of the hash list with one digit of the
+partition's database hash changed. Revision B's GDS of the release 1.2 build equal those of the development build in which the change
 was first made (``pxb_source.gds`` ``89ef206a...``, ``merida_pxb.gds`` ``b3a47c07...``).
 
 Changed paths
