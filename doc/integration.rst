@@ -395,17 +395,23 @@ Timing results
    :header-rows: 1
 
    * - figure
-     - final layouts of release 1.1
+     - revision A, release 1.1
+     - revision B, release 1.2
    * - top setup slack at 740.7 ps, slow corner, every mode
      - +53.1 ps
+     - +53.6 ps
    * - top hold slack, fast corner, every mode
      - +5.7 ps
+     - +5.1 ps
    * - partition setup slack, slow corner, every mode
      - +65.6 ps
+     - +65.7 ps
    * - partition hold slack, fast corner, every mode
+     - +9.4 ps
      - +9.4 ps
    * - setup and hold slack read flat over both levels
      - +7.3 ps and +9.1 ps
+     - +6.7 ps and +9.1 ps
 
 Views
 -----

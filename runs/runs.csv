@@ -79,3 +79,5 @@ revision-b-eco,merida_pxb,eco,53.6,0,5.1,,0,4172,"release 1.2 build, revision B 
 revision-b-drc-windows,pxb_source,final,,,,,0,,"revision B layout: whole run's draw and --seed 1 to 6, 252 windows (116 of 160 different), clean; 27 of 45 changed nets wholly in checked windows"
 revision-b-drc-windows,merida_pxb,final,,,,,0,,"revision B layout: whole run's draw, 266 of 1,326 windows, clean; all 7 changed nets wholly in checked windows"
 ci-gate-faults,pxb_source,final,,,,,,,"make check-ci-faults on the release 1.1 partition: unconstrained endpoint and unmatched constraint caught by the early run, illegal macro by macros, unconnected supply by grid, unrouted net and short by routing, negative slack (600 ps clock) by slack"
+revision-b-release,pxb_source,final,65.7,0,9.4,,0,8566,"release 1.2 build, signoff run signoff/pxb_source_eco.toml --release: SIGNOFF PASS, 30 passed, record 17 of 17"
+revision-b-release,merida_pxb,final,53.6,0,5.1,,0,4172,"release 1.2 build, signoff run signoff/merida_pxb_eco.toml --release: SIGNOFF PASS, 31 passed, record 20 of 20"
