@@ -56,3 +56,7 @@ again alone (``make check-ci-faults CI_FAULTS=unconstrained:constrained:early``)
 
 Each layout-gate fault is caught at the routed layout, the first database that holds what the
 fault breaks (the routing, the supplies after the last fill, the final macro places).
+
+With the shorter gate and revision B's bench added, ``.ci/run`` in a clean clone with an empty HOME,
+alone on the machine, passed in 2,113 s at release 1.2, against 2,648 s at release 1.1; the layout
+gates took 919 s (partition) and 596 s (top), against 1,752 s and 1,392 s.

@@ -81,3 +81,4 @@ revision-b-drc-windows,merida_pxb,final,,,,,0,,"revision B layout: whole run's d
 ci-gate-faults,pxb_source,final,,,,,,,"make check-ci-faults on the release 1.1 partition: unconstrained endpoint and unmatched constraint caught by the early run, illegal macro by macros, unconnected supply by grid, unrouted net and short by routing, negative slack (600 ps clock) by slack"
 revision-b-release,pxb_source,final,65.7,0,9.4,,0,8566,"release 1.2 build, signoff run signoff/pxb_source_eco.toml --release: SIGNOFF PASS, 30 passed, record 17 of 17"
 revision-b-release,merida_pxb,final,53.6,0,5.1,,0,4172,"release 1.2 build, signoff run signoff/merida_pxb_eco.toml --release: SIGNOFF PASS, 31 passed, record 20 of 20"
+ci-gate-faults,both,ci,,,,,,,".ci/run in a clean clone with an empty HOME, alone, at release 1.2: pass in 2,113 s (was 2,648 s at 1.1); layout gates 919 s and 596 s (were 1,752 s and 1,392 s)"
