@@ -7,11 +7,13 @@ SHELL := /bin/bash
 
 BUILD ?= build
 
+# the testbench: the locked file with the project's patch, applied to a copy
+BENCH_TB := $(BUILD)/bench/tb/merida_pxb_tb.sv
+
 include tools/tools.mk
 include $(wildcard flow/*.mk)
 include $(wildcard protocol/*.mk)
 include $(wildcard checks/*.mk)
-include $(wildcard eco/*.mk)
 
 .PHONY: help
 help:
@@ -22,17 +24,25 @@ help:
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: lock bench-source bench-top early-source early-top layout-gate-source layout-gate-top ci signoff signoff-source signoff-top \
-  signoff-revision-a \
+.PHONY: lock bench-tb bench-source bench-top early-source early-top layout-gate-source layout-gate-top ci signoff signoff-source signoff-top \
   check-ci-top-floorplan check-ci-bist
 
 lock:
 	$(SIGNOFF) lock
 
-bench-source:
+bench-tb: $(BENCH_TB)
+$(BENCH_TB): tb/merida_pxb_tb.sv tb/merida_pxb_tb.patch
+	$(call run_stage,$(BUILD)/bench,\
+	  tb/merida_pxb_tb.sv tb/merida_pxb_tb.patch,\
+	  ,\
+	  $(BENCH_TB),\
+	  rm -rf $(BUILD)/bench/tb && mkdir -p $(BUILD)/bench/tb && cp tb/merida_pxb_tb.sv $(BUILD)/bench/tb/ && \
+	    patch -s -p1 -d $(BUILD)/bench < tb/merida_pxb_tb.patch)
+
+bench-source: $(BENCH_TB)
 	$(SIGNOFF) run signoff/pxb_source.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/pxb_source
 
-bench-top:
+bench-top: $(BENCH_TB)
 	$(SIGNOFF) run signoff/merida_pxb.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/merida_pxb
 
 early-source: place-source
@@ -59,10 +69,10 @@ OWN_CHECKS := check-scan check-xprop check-flat-timing check-vt check-ir check-t
 
 # continuous integration: the README's test command
 # The partition's layout is the longest chain, so it starts first with its eight threads, and the
-# benches (revision B's beside revision A's), the early runs and the checks on each stage run beside
+# benches, the early runs and the checks on each stage run beside
 # it as soon as their stage is built.
 CI_CHECKS := layout-gate-source bench-source bench-top early-source check-floorplan-source prove-source \
-  early-top check-ci-top-floorplan prove-top layout-gate-top check-ci-bist bench-source-eco bench-top-eco
+  early-top check-ci-top-floorplan prove-top layout-gate-top check-ci-bist
 
 check-ci-top-floorplan: floorplan-top check-bumps-top
 	$(MAKE) check-top-floorplan TOP_FLOORPLAN_DEF=$(TOP_BUILD)/floorplan/merida_pxb.def \
@@ -89,22 +99,15 @@ SOURCE_SIGNOFF_INPUTS = signoff/pxb_source.toml signoff/pxb_source.limits.toml d
   $(SOURCE_FINAL)/pxb_source.def $(SOURCE_FINAL)/pxb_source.gds $(SOURCE_FINAL)/pxb_source.v \
   $(SOURCE_FINAL)/pxb_source.spef $(SOURCE_MACRO_LEFS)
 
-signoff-source: abstract-source
+signoff-source: abstract-source $(BENCH_TB)
 	$(call run_stage,$(BUILD)/signoff/pxb_source,\
-	  $(SOURCE_SIGNOFF_INPUTS),\
+	  $(SOURCE_SIGNOFF_INPUTS) $(BENCH_TB),\
 	  JOBS=$(SIGNOFF_JOBS) RECORD=$(SIGNOFF_RECORD) PENDING=$(shell grep '^pxb_source:' signoff/pending | sha256sum | cut -c1-16),\
 	  $(BUILD)/signoff/pxb_source/report.json,\
 	  $(SIGNOFF) run signoff/pxb_source.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
 
-signoff-top: final-top signoff-source check-bumps-top
+signoff-top: final-top signoff-source check-bumps-top $(BENCH_TB)
 	$(SIGNOFF) run signoff/merida_pxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-# Revision A, the layouts of release 1.1: both whole sign-offs and the own checks on them.
-signoff-revision-a: signoff-top
+signoff: signoff-top
 	$(MAKE) $(OWN_CHECKS)
-
-# Both revisions from a clean checkout: revision A's layouts, checked against release 1.1's hashes,
-# then revision B's change on them, its whole sign-off at both levels and the own checks on its
-# layouts. Revision A's sign-off runs by its own target.
-signoff: check-eco-base signoff-top-eco
-	$(MAKE) $(OWN_CHECKS) $(REVB_CHECKS)

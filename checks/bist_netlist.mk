@@ -7,7 +7,7 @@ BIST_SEED           ?= 1
 BIST_TIMEOUT_S      := 1800
 BIST_MODELS         := $(BIST_BUILD)/cells/cells_R.v $(BIST_BUILD)/cells/cells_L.v $(BIST_BUILD)/cells/cells_SL.v \
   models/pxb_macro_fault_pkg.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
-BIST_BENCH          := tb/pxb_ref_pkg.sv tb/merida_pxb_tb.sv checks/bist_netlist_tb.sv
+BIST_BENCH          := tb/pxb_ref_pkg.sv $(BENCH_TB) checks/bist_netlist_tb.sv
 BIST_SOURCE_FILES    = $(BIST_MODELS) $(TOP_RTL) $(BIST_BUILD)/pxb_source.v $(BIST_BENCH)
 BIST_TOP_FILES       = $(BIST_MODELS) $(BIST_BUILD)/pxb_source.v $(BIST_BUILD)/merida_pxb.v $(BIST_BENCH)
 
@@ -29,7 +29,7 @@ echo "bist: $(1), $(3), fault $(4): $$result, $$(( $$(date +%s) - start )) s";
 endef
 
 # The netlists are copied first, so that a netlist written again during the runs cannot mix two layouts.
-check-bist-netlist: $(BIST_BUILD)/cells/cells_R.v
+check-bist-netlist: $(BIST_BUILD)/cells/cells_R.v $(BENCH_TB)
 	$(if $(value simulate_netlist),,$(error check-bist-netlist: tools/tools.mk has no simulate_netlist))
 	@python3 checks/bist_netlist.py copy $(BIST_SOURCE_NETLIST) $(BIST_BUILD)/pxb_source.v pxb_source
 	@python3 checks/bist_netlist.py copy $(BIST_TOP_NETLIST) $(BIST_BUILD)/merida_pxb.v merida_pxb

@@ -59,7 +59,7 @@
     "files": [
       "models/pxb_macro_fault_pkg.sv",
       "tb/pxb_ref_pkg.sv",
-      "tb/merida_pxb_tb.sv"
+      "build/bench/tb/merida_pxb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,7 +74,9 @@
       "+test=parity",
       "+test=reset",
       "+test=edges",
-      "+test=bist"
+      "+test=bist",
+      "+test=reserved",
+      "+test=idcode"
     ]
   },
   "spec": "doc/specification.rst",

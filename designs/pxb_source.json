@@ -47,7 +47,7 @@
       "rtl/merida_pxb.sv",
       "models/pxb_macro_fault_pkg.sv",
       "tb/pxb_ref_pkg.sv",
-      "tb/merida_pxb_tb.sv"
+      "build/bench/tb/merida_pxb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -63,7 +63,9 @@
       "+test=parity",
       "+test=reset",
       "+test=edges",
-      "+test=bist"
+      "+test=bist",
+      "+test=reserved",
+      "+test=idcode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 module merida_pxb #(
   parameter int          CREDITS     = 16,
-  parameter logic [31:0] IDCODE      = 32'h1A75_0001
+  parameter logic [31:0] IDCODE      = 32'h2A75_0001
 ) (
   input  logic         geo0_valid,
   output logic         geo0_ready,

@@ -172,6 +172,7 @@ module pxb_ingress (
   logic       is_config;
   logic       is_reserved;
   logic       sequence_error;
+  logic       reserved_field;
   logic       config_error;
   logic       settled;
   logic       config_bad;
@@ -185,7 +186,9 @@ module pxb_ingress (
   assign is_triangle    = head.kind == KIND_TRIANGLE;
   assign is_config      = head.kind == KIND_CONFIG;
   assign is_reserved    = head.kind == 2'd3;
-  assign sequence_error = second_half && !is_vertex;
+  // revision B: a triangle whose reserved field is not zero is a sequence error
+  assign reserved_field = is_triangle && (|head.data[127:112]);
+  assign sequence_error = (second_half && !is_vertex) || reserved_field;
   assign config_error   = is_config && settled && config_bad;
   assign opcode         = head.data[3:0];
   assign config_known   = (opcode == OP_OWNERS) || (opcode == OP_FLUSH) || (opcode == OP_PRESET);

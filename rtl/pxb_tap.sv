@@ -1,5 +1,5 @@
 module pxb_tap #(
-  parameter logic [31:0] IDCODE = 32'h1A75_0001
+  parameter logic [31:0] IDCODE = 32'h2A75_0001
 ) (
   input  logic        tck,
   input  logic        trst_n,
