@@ -44,11 +44,24 @@ module pxb_tap #(
   logic [5:0]  dr_length;
   logic [31:0] dr_shifted;
 
-  pxb_sync #(.WIDTH(1)) u_trst_sync (
-    .clk   (tck),
-    .rst_n (1'b1),
-    .d     (trst_n),
-    .q     (tap_rst_n));
+  // The port's reset, as IEEE 1149.1 defines TRST*: trst_n asserts it at once, with or
+  // without tck, and its release is taken through two stages of tck. Every register of the
+  // port is cleared by it asynchronously, so none follows tms from its power-up state once
+  // trst_n is low.
+  logic trst_stage1_q;
+  logic trst_stage2_q;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      trst_stage1_q <= 1'b0;
+      trst_stage2_q <= 1'b0;
+    end else begin
+      trst_stage1_q <= 1'b1;
+      trst_stage2_q <= trst_stage1_q;
+    end
+  end
+
+  assign tap_rst_n = trst_stage2_q;
 
   // controller
   always_comb begin
@@ -73,14 +86,17 @@ module pxb_tap #(
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) state <= TEST_LOGIC_RESET;
     else            state <= state_next;
   end
 
   // instruction register
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      instruction <= INSTR_IDCODE;
+      ir_shift    <= INSTR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       instruction <= INSTR_IDCODE;
       ir_shift    <= INSTR_IDCODE;
     end else begin
@@ -121,7 +137,7 @@ module pxb_tap #(
 
   assign dr_shifted = {1'b0, dr_shift[31:1]};
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
@@ -132,15 +148,17 @@ module pxb_tap #(
     end
   end
 
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n || state == TEST_LOGIC_RESET)
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n)
+      bist_run <= 1'b0;
+    else if (state == TEST_LOGIC_RESET)
       bist_run <= 1'b0;
     else if (state == UPDATE_DR && instruction == INSTR_BIST_CTRL)
       bist_run <= dr_shift[0];
   end
 
   // tdo changes on the falling edge
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n)              tdo <= 1'b0;
     else if (state == SHIFT_IR)  tdo <= ir_shift[0];
     else                         tdo <= dr_shift[0];

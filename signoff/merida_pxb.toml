@@ -68,5 +68,5 @@ reason = "asynchronous core reset, taken through a two-stage synchronizer and th
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["u_tap.u_trst_sync.stage1_q"]
-reason = "asynchronous reset of the test access port, taken through a two-stage synchronizer in tck"
+to = ["u_tap.trst_stage1_q", "u_tap.trst_stage2_q"]
+reason = "asynchronous reset of the test access port, asserted at once and released through two stages of tck"

@@ -58,12 +58,13 @@ if {[llength $typical_only]} {
 }
 
 # clk and tck crossings
-# rst_n and trst_n are asynchronous pins. Each is bounded to the first stage of its own
-# synchronizer and has no hold check.
+# rst_n and trst_n are asynchronous pins with no hold check. rst_n is bounded to the first stage
+# of its synchronizer. trst_n clears both stages of its own at once and is bounded to their reset
+# pins, and the stages' release is timed in tck to every register of the port.
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {*u_reset_tree.u_sync.stage1_q*/D}]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins {*u_reset_tree.u_sync.stage1_q*/D}]
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports trst_n] -to [get_pins {*u_tap.u_trst_sync.stage1_q*/D}]
-set_false_path -hold -from [get_ports trst_n] -to [get_pins {*u_tap.u_trst_sync.stage1_q*/D}]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports trst_n] -to [get_pins {*u_tap.trst_stage*_q*/RESETN}]
+set_false_path -hold -from [get_ports trst_n] -to [get_pins {*u_tap.trst_stage*_q*/RESETN}]
 
 # The BIST run level enters clk through its synchronizer. The bound keeps the wire short
 # enough that both stages settle within a clk cycle, and hold does not apply across clocks.

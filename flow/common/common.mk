@@ -17,11 +17,12 @@ cell_libs = $(foreach vt,$(1),\
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
 # Synthesis maps flops only to cells with a scan twin (DFFHQN to SDFH) and leaves scan flops,
-# clock gates and latches to the RTL and the scan swap. The fractional-drive cells (xp) are left
-# out to ease routing.
-SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# clock gates and latches to the RTL and the scan swap. The test access port's registers, which
+# scan leaves out, are reset asynchronously and take DFFASRHQN. The fractional-drive cells (xp)
+# are left out to ease routing.
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 # layout may resize the scan flops that the swap puts in
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # $(call stream,DEF,LEFS,CELL_GDS,ALLOW_EMPTY,GDS,LOG): a routed DEF to GDS in KLayout, with the cells' own
 # layouts; cells named by the ALLOW_EMPTY expression may have none
