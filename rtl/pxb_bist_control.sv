@@ -10,9 +10,10 @@ module pxb_bist_control (
 
   logic       run_synced;
   logic       run_centre;
-  logic [5:0] done_centre;
-  logic [5:0] fail_centre;
-  logic [5:0] done_synced;
+  logic [5:0] failed_centre;
+  logic [5:0] passed_centre;
+  logic [5:0] failed_synced;
+  logic [5:0] passed_synced;
 
   // run level into clk, then the tree to the partitions
   pxb_sync #(.WIDTH(1)) u_run_sync (
@@ -28,24 +29,29 @@ module pxb_bist_control (
     bist_run   <= {6{run_centre}};
   end
 
-  // results at the centre
+  // Results at the centre, one pair of bits for each partition: failed (done with fail) and
+  // passed (done without fail). A partition's done and fail change at the same edge, and fail
+  // holds while done is set, so each change of a partition's result (to failed, to passed, or
+  // back to neither on a core reset or a new run) changes one bit of its pair.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_centre <= '0;
-      fail_centre <= '0;
+      failed_centre <= '0;
+      passed_centre <= '0;
     end else begin
-      done_centre <= bist_done;
-      fail_centre <= bist_fail;
+      failed_centre <= bist_done & bist_fail;
+      passed_centre <= bist_done & ~bist_fail;
     end
   end
 
-  // fail is read in tck only behind a synchronized done, by which time it is stable
-  pxb_sync #(.WIDTH(6)) u_done_sync (
+  // Both bits of every pair enter tck through the synchronizer. Since one bit of a pair changes
+  // at a time, tck reads each partition's result as the old one or the new one, never a mix:
+  // done never reads 1 with a fail bit that belongs to no finished run.
+  pxb_sync #(.WIDTH(12)) u_result_sync (
     .clk   (tck),
     .rst_n (1'b1),
-    .d     (done_centre),
-    .q     (done_synced));
+    .d     ({failed_centre, passed_centre}),
+    .q     ({failed_synced, passed_synced}));
 
-  assign status = {fail_centre & done_synced, done_synced};
+  assign status = {failed_synced, failed_synced | passed_synced};
 
 endmodule

@@ -71,11 +71,6 @@ set_false_path -hold -from [get_ports trst_n] -to [get_pins {*u_tap.trst_stage*_
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks tck] -to [get_pins {*u_bist_control.u_run_sync.stage1_q*/D}]
 set_false_path -hold -from [get_clocks tck] -to [get_pins {*u_bist_control.u_run_sync.stage1_q*/D}]
 
-# Done and error bits enter tck through their synchronizers, bounded as above.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*u_bist_control.u_done_sync.stage1_q*/D *u_error_status.u_status_sync.stage1_q*/D}]
-set_false_path -hold -from [get_clocks clk] -to [get_pins {*u_bist_control.u_done_sync.stage1_q*/D *u_error_status.u_status_sync.stage1_q*/D}]
-
-# The fail bits are read in tck only behind the synchronized done bit of the same
-# partition, by which time they are stable. They get the same bound.
-set_max_delay 740.7 -ignore_clock_latency -from [get_cells {*u_bist_control.fail_centre*}] -to [get_clocks tck]
-set_false_path -hold -from [get_cells {*u_bist_control.fail_centre*}] -to [get_clocks tck]
+# BIST results and error bits enter tck through their synchronizers, bounded as above.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {*u_bist_control.u_result_sync.stage1_q*/D *u_error_status.u_status_sync.stage1_q*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {*u_bist_control.u_result_sync.stage1_q*/D *u_error_status.u_status_sync.stage1_q*/D}]
