@@ -1,6 +1,8 @@
 module pxb_ingress (
   input  logic              clk,
   input  logic              rst_n,
+  // the partition's reset input, one stage of the reset tree ahead of rst_n
+  input  logic              ready_rst_n,
 
   input  logic              geo_valid,
   output logic              geo_ready,
@@ -110,13 +112,10 @@ module pxb_ingress (
       head_valid    <= 1'b0;
       spare_valid   <= 1'b0;
       reserve_valid <= 1'b0;
-      geo_ready     <= 1'b0;
     end else begin
       head_valid    <= head_valid_next;
       spare_valid   <= spare_valid_next;
       reserve_valid <= reserve_valid_next;
-      // a beat may already sit in the arrival register when ready falls
-      geo_ready     <= (held_next + 3'(geo_ready) <= 3'd2) && !block;
       if (take)
         head <= spare_valid ? spare : arrival;
       if (take ? (reserve_valid || (spare_valid && arrival_valid)) : (!spare_valid && arrival_valid))
@@ -124,6 +123,17 @@ module pxb_ingress (
       if (take ? (reserve_valid && arrival_valid) : (spare_valid && !reserve_valid && arrival_valid))
         reserve <= arrival;
     end
+  end
+
+  // The ready register is cleared one stage of the reset tree earlier than the logic behind it,
+  // so that it is low in the first cycle in which that logic is in reset, and rises in the first
+  // cycle in which it is out of it.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n)
+      geo_ready <= 1'b0;
+    else
+      // a beat may already sit in the arrival register when ready falls
+      geo_ready <= (held_next + 3'(geo_ready) <= 3'd2) && !block;
   end
 
   // parity checks

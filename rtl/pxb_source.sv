@@ -122,6 +122,7 @@ module pxb_source #(
   pxb_ingress u_ingress (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .ready_rst_n          (rst_n),
     .geo_valid            (geo_valid),
     .geo_ready            (geo_ready),
     .geo_data             (geo_data),
