@@ -57,8 +57,9 @@ Resets
 ------
 
 The two resets belong to different clock domains and can be asserted
-independently. Each is asynchronous to its clock and synchronized inside, and
-its clock must run while it is low.
+independently. Each is asynchronous to its clock. ``rst_n`` is synchronized
+inside, and ``clk`` must run while it is low. ``trst_n`` needs no ``tck``
+while it is low.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +75,8 @@ its clock must run while it is low.
        flushes the mirrors when it ends
    * - ``trst_n``
      - ``tck``
-     - 3 ``tck`` cycles
-     - resets the test access port and clears the BIST run bit
+     - 10 ns
+     - puts the test access port in Test-Logic-Reset
 
 The internal reset lasts while ``rst_n`` is low and reaches the partitions five
 or six cycles after it. ``geo_ready`` stays low through the internal reset and
@@ -89,6 +90,14 @@ link adapters. The rasterizers and link adapters of every die are on the same
 reset. A die reset alone would leave the mirrors of the other dies naming
 vertices that its owners have lost, and a reset between the two flits of a
 fill would leave an owner out of step (the design review, case DR-13).
+
+The test access port has no power-up state. The board holds ``trst_n`` low
+from power-up until the port is first used, so that the port's controller
+cannot walk from its power-up state once ``tck`` runs. A reset by ``tms``
+alone (five ``tck`` cycles with ``tms`` high) passes Update-DR when it starts
+in Exit1-DR or Exit2-DR, and with BIST_CTRL as the instruction that loads the
+run bit and starts a BIST run, so a port whose state is unknown is reset with
+``trst_n``.
 
 Die number strap
 ----------------
@@ -114,9 +123,11 @@ keep the following contract.
 - It is reset by the block's ``rst_n``, discards every flit that it holds
   on it, and returns no credit for them.
 - It checks the byte parity (``*_par``) and the sideband parity (``*_spar``)
-  of every flit. A poisoned flit arrives with ``*_par[16]`` inverted, and
-  ``*_perr`` marks a flit that failed the block's own output check. What the
-  receiver does with a bad flit is outside this block.
+  of every flit. A poisoned flit arrives with ``*_par[16]`` inverted and
+  ``*_perr`` high. A triangle flit is not poisoned for a poisoned uncached
+  flit of its own triangle, so a receiver treats a triangle that uses a
+  record which came in a poisoned flit as bad. What the receiver does with a
+  bad flit is outside this block.
 - For each source, an owner keeps a 64-slot vertex cache and two uncached
   records, and updates them from the flits as the specification (section
   Flits) describes. Flits of one source to one owner arrive in the order that
@@ -289,9 +300,8 @@ Test access port
 ~~~~~~~~~~~~~~~~
 
 The test access port runs on ``tck`` and changes ``tdo`` on its falling edge.
-Its 4-bit instruction register loads IDCODE on a test access port reset. The
-interface description (section Test access port registers) gives the codes
-and fields.
+The interface description (section Test access port registers) gives the
+codes, the fields and the effect of Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +309,7 @@ and fields.
    * - instruction
      - use
    * - IDCODE
-     - 32-bit identification, ``32'h1A75_0001``
+     - 32-bit identification, ``32'h2A75_0001``
    * - BIST_CTRL
      - the BIST run bit
    * - BIST_STATUS
@@ -311,7 +321,7 @@ and fields.
 
 The manufacturer field of the identification code (bits [11:1]) is set at
 chip integration by overriding the ``IDCODE`` parameter of the top. The
-delivered netlist and layout carry ``32'h1A75_0001``, so another value means
+delivered netlist and layout carry ``32'h2A75_0001``, so another value means
 a new build of the top. The port has no boundary scan register and no
 boundary scan instructions. The die's boundary scan, where it has one, is
 provided at chip level.

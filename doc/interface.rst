@@ -3,7 +3,8 @@ Merida-PXB interface
 
 All ports are synchronous to ``clk`` unless the table says otherwise. A
 transfer on a valid/ready port happens in a cycle in which both are high.
-Output ports come from registers.
+``geoN_valid`` may fall in a cycle in which its beat was not taken. Output
+ports come from registers.
 
 Top ports (``merida_pxb``)
 --------------------------
@@ -75,7 +76,8 @@ Top ports (``merida_pxb``)
      - out
      - 1
      - east
-     - the flit or its sideband failed the output parity check
+     - the flit or its sideband failed the output parity check, poisoned
+       flits included
    * - ``rasN_credit``
      - in
      - 1
@@ -122,11 +124,17 @@ Top ports (``merida_pxb``)
      - 1
      - west
      - core reset, asserted low, asynchronous to ``clk`` (synchronized inside)
-   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
-     - in, in, in, out, in
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, out
      - 1
      - west
      - test access port, on ``tck``; ``tdo`` changes on the falling edge
+   * - ``trst_n``
+     - in
+     - 1
+     - west
+     - test access port reset, asserted low, asynchronous (released on
+       ``tck``)
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -149,10 +157,9 @@ Top ports (``merida_pxb``)
      - OR of every sticky error bit
 
 Parameters: ``CREDITS`` (16) and ``IDCODE``, the identification code. The
-default of ``IDCODE`` is ``32'h1A75_0001``, with 1 in the version field
-``[31:28]``. Revision B: the default is ``32'h2A75_0001``, with version 2, and
-nothing else in the test access port changes. The manufacturer field
-``[11:1]`` is set at chip integration.
+default of ``IDCODE`` is ``32'h2A75_0001``, with 2 (revision B) in the version
+field ``[31:28]``. The manufacturer field ``[11:1]`` is set at chip
+integration.
 
 Partition ports (``pxb_source``)
 --------------------------------
@@ -228,8 +235,9 @@ Parameter: ``QUEUE_DEPTH``.
 Test access port registers
 --------------------------
 
-The instruction register is 4 bits wide and loads IDCODE on a test access
-port reset. Capture-IR loads ``0001``.
+The instruction register is 4 bits wide, and Capture-IR loads ``0001``.
+Test-Logic-Reset, entered by ``trst_n`` or by five ``tck`` cycles with ``tms``
+high, loads IDCODE into the instruction register and clears the BIST run bit.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +268,9 @@ port reset. Capture-IR loads ``0001``.
      - bypass
      - 1
 
-BIST_CTRL captures the current run bit and updates it in Update-DR. Status
-registers capture in Capture-DR and ignore Update-DR. A fail bit reads 1 only
+BIST_CTRL captures the current run bit in Capture-DR and takes the shifted
+bit at the rising edge of ``tck`` that leaves Update-DR. Status registers
+capture in Capture-DR and ignore Update-DR. A fail bit reads 1 only
 with its done bit.
 
 Colliding requests
@@ -323,6 +332,11 @@ resource. Where the order is free, the testbench must accept either order.
      - all eight macros, ``geo_ready``
      - ``geo_ready`` falls when a run starts. After the run ends or is
        stopped, the partition stays not ready until the next ``rst_n``.
+   * - run bit set and end of ``rst_n``
+     - BIST engines
+     - A run bit that rises more than two ``clk`` cycles before ``rst_n``
+       rises starts no run, and one that rises more than two ``clk`` cycles
+       after it starts one. In between, either may happen.
    * - two outputs picking the same source in one cycle
      - the source's single grant
      - The source accepts the lowest-numbered output (the bit order of
@@ -358,18 +372,22 @@ independently.
        reloads each credit counter with ``CREDITS`` and ignores ``*_credit``
        pulses while it lasts. The internal reset lasts while ``rst_n`` is
        low and reaches the partitions five or six cycles after it
-       (synchronizer and reset tree). The mirrors are flushed
-       when it ends. The test access port is not touched.
+       (synchronizer and reset tree), and every ``geoN_ready`` is low from
+       the first cycle in which it has reached the partition. The mirrors
+       are flushed when it ends. The test access port is not touched.
      - ``geo_ready`` stays low through the internal reset and the 64-cycle
        flush, and the first beat is accepted in the first cycle in which it
        is high. Outputs send no flit before a new beat has been accepted.
        Test access port transfers are accepted in every cycle.
    * - ``trst_n``
-     - 3 ``tck`` cycles, with ``tck`` running
-     - Resets the test access port synchronously to ``tck``. The
-       instruction register loads IDCODE and the BIST run bit is cleared, so
-       a run in progress stops. Traffic is not touched.
-     - IDCODE is the current instruction, so a data register scan reads the
+     - 10 ns
+     - Puts the test access port in Test-Logic-Reset as soon as it falls,
+       with or without ``tck``, so a BIST run in progress stops. Traffic is
+       not touched.
+     - The port stays in Test-Logic-Reset for the first two rising edges of
+       ``tck`` after ``trst_n`` rises, or three when ``trst_n`` rises close
+       to an edge, so ``tms`` must be high at the first three. IDCODE is the
+       current instruction, so a data register scan reads the
        identification code. Geometry beats and credits are accepted as
        before, unless a BIST run had started, in which case ``geo_ready``
        stays low until the next ``rst_n``.

@@ -11,12 +11,12 @@ credit-based 6x5 crossbar: two local rasterizer ports and three die-to-die
 link ports. The block is built in ASAP7 at 1.35 GHz (740.7 ps) as two levels,
 the partition hardened once and placed six times, and the top.
 
-The block exists in two revisions, A and B, and both are products. Revision B
-is made in metal only on the released layout of revision A and differs in two
-points. A partition treats a triangle beat with a non-zero reserved field as a
-sequence error, and the version field ``[31:28]`` of the IDCODE register reads
-2 instead of 1, which is how software tells the revisions apart. Every rule in
-this document holds for both revisions unless it is marked as revision B.
+The block has two revisions, A and B, and this document describes revision
+B. Revision B differs from A in two points. A partition treats a triangle beat
+with a non-zero reserved field as a sequence error, and the version field
+``[31:28]`` of the IDCODE register reads 2 instead of 1, which is how software
+tells the revisions apart. The rules that revision A lacks are marked as
+revision B.
 
 The port and register tables, and every rule that the testbench checks, are in
 the interface description (doc/interface.rst). This document gives the
@@ -83,8 +83,9 @@ Vertices are numbered by a 32-bit vertex counter per partition in arrival
 order, starting at 0 after reset. A triangle may name only vertices among the
 newest 128 received before it, and after a counter preset only vertices
 received after that preset. The partition does not check this rule. A
-triangle that breaks it gives unspecified flit contents, but never stops the
-partition.
+triangle that breaks it leaves the flit contents of every triangle up to the
+next flush unspecified, and may set the partition's error bit, but never stops
+the partition.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -114,6 +115,8 @@ Configuration
      - none
      - none
      - ignored
+
+Bits of a configuration beat outside its opcode and operands are ignored.
 
 After reset the tile shift is 4 and table entry e holds owner e mod 8.
 
@@ -163,8 +166,8 @@ Otherwise the lookup writes the slot of every owner of the mask with the tag
 and the valid bit (a hit is rewritten unchanged), and the vertex is sent as
 two fill flits to every owner of the mask that missed. An owner that hit gets
 nothing for this vertex. A vertex that repeats an earlier vertex of the same
-triangle hits at every owner of the mask, because the earlier lookup has
-written the slot.
+triangle, and is not uncached, hits at every owner of the mask, because the
+earlier lookup has written the slot.
 
 Flits
 ~~~~~
@@ -457,7 +460,7 @@ A poisoned flit leaves with its header parity bit ``*_par[16]`` inverted.
      - the triangle flits of that triangle
      - none
    * - fill flit poisoned by any rule
-     - the fill
+     - that flit
      - mirror suspect
    * - folded parity mismatch on a read
      - as for a byte error of that quarter
@@ -504,10 +507,11 @@ Clocks, resets and modes
      - 8 ps, 25 ps
 
 Every crossing between ``clk`` and ``tck`` passes a two-flop synchronizer
-(``pxb_sync``) or is qualified by one. All functional registers have a
-synchronous reset and are scan flops. Clock gates are ``pxb_clock_gate``
-wrappers on the kit's ICG cell, with the test enable tied to ``scan_en``.
-The synchronizers and the test access port are outside the scan chains.
+(``pxb_sync``) or is qualified by one. All functional registers outside the
+test access port have a synchronous reset and are scan flops. Clock gates are
+``pxb_clock_gate`` wrappers on the kit's ICG cell, with the test enable tied
+to ``scan_en``. The synchronizers and the test access port are outside the
+scan chains.
 
 ``func`` holds ``scan_en`` and ``test_mode`` at 0 and the memory collar select
 at 0, ``shift`` holds ``scan_en`` and ``test_mode`` at 1, and ``bist`` holds
@@ -521,13 +525,15 @@ a register at the spine centre and one for each partition, and the
 partition's input register, before it reaches the partition's logic. The
 internal reset lasts as long as ``rst_n`` is low and reaches the partition's
 logic five cycles after it, or six when the synchronizer resolves late.
-``geo_ready`` comes from a register, so it falls at most seven cycles after
-``rst_n`` falls. The minimum length of ``rst_n`` is therefore 8 ``clk``
-cycles: every geometry port is then not ready from the first cycle after
-``rst_n`` rises until the flush that follows the reset has finished, and an
-access in that cycle is not accepted. A beat accepted in the cycles between
-the fall of ``rst_n`` and the fall of ``geo_ready`` is discarded with
-everything else in flight, as the sources are on the same reset.
+``geo_ready`` comes from a register that the partition's reset input clears,
+one stage ahead of the logic, so it is low from the first cycle in which the
+internal reset has reached the logic. The minimum length of ``rst_n`` is 8
+``clk`` cycles: every geometry port is then not ready from the first cycle
+after ``rst_n`` rises until the flush that follows the reset has finished,
+and an access in that cycle is not accepted. A beat accepted in the cycles
+between the fall of ``rst_n`` and the fall of ``geo_ready`` is taken in before
+the logic enters reset, and is discarded with everything else in flight, as
+the sources are on the same reset.
 
 A core reset alone clears every ``clk`` register, drops every ``ready`` and
 ``valid``, reloads the credit counters, ignores ``*_credit`` while it lasts,
@@ -541,10 +547,10 @@ and no owner waits for half of a fill.
 Test access port reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``trst_n`` is synchronized to ``tck`` and resets the test access port
-synchronously, so ``tck`` must run while it is low. Its minimum length is 3
-``tck`` cycles. A test access port reset alone leaves traffic untouched. It
-clears the BIST run bit, so a BIST run in progress stops.
+``trst_n`` resets the test access port asynchronously. The reset takes effect
+as soon as ``trst_n`` falls and needs no ``tck`` edge, and its release passes
+two stages of ``tck``. A test access port reset alone leaves traffic
+untouched and stops a BIST run in progress.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -561,14 +567,14 @@ made in the same cycle, and the read returns the old word. The engines sweep
 partition stays not ready until the next ``rst_n``, since BIST overwrites the
 vertex buffer and the tags. Clearing the run bit stops a run. Done and fail
 are reported per partition, fail only together with done, and fail is stable
-whenever done reads 1.
+whenever done reads 1. A run stopped before its end leaves done and fail at 0.
 
-A run starts only when the run bit changes from 0 to 1. The run level
-belongs to the test access port, so ``rst_n`` neither clears it nor starts a
-run with it. A core reset stops a run in progress and clears done and fail,
-and a run bit left at 1 across ``rst_n`` starts nothing. A run is started on
-an idle block. Flits that are in the partition when a run starts leave with
-unspecified contents.
+A run starts only when the run bit changes from 0 to 1. A new run clears done
+and fail when it starts. The run level belongs to the test access port, so
+``rst_n`` neither clears it nor starts a run with it. A core reset stops a run
+in progress and clears done and fail, and a run bit left at 1 across
+``rst_n`` starts nothing. A run is started on an idle block. Flits that are
+in the partition when a run starts leave with unspecified contents.
 
 Sizes
 -----

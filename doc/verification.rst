@@ -71,8 +71,8 @@ Four-state reset
 ----------------
 
 ``make check-xprop`` simulates the top RTL in four states, with every
-register unknown at the start. ``rst_n`` is asserted for 8 ``clk`` cycles and
-``trst_n`` for 3 ``tck`` cycles, their minimum lengths, off the clock edges.
+register unknown at the start. ``rst_n`` is asserted for 8 ``clk`` cycles, its
+minimum length, and ``trst_n`` for 3 ``tck`` cycles, both off the clock edges.
 ``scan_en`` and ``test_mode`` are 0 and every other input is idle. From the
 end of the internal reset (six cycles after ``rst_n`` rises) the following
 outputs are sampled in the middle of each of 300 ``clk`` cycles: every
