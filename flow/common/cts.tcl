@@ -142,9 +142,14 @@ foreach leaf $leaves {
   $inst setLocation [expr {round($strap - $width / 2)}] $y
   incr moved
 }
-set_placement_padding -instances [lmap leaf $leaves { lindex $leaf 0 }] -left $clock_leaf_padding \
-  -right $clock_leaf_padding
-puts "clock: $moved leaf buffers centred on a VDD strap, $clock_leaf_padding sites free on each side"
+# The register files' buffers get the same room: one crowded by a flop and a repair buffer dropped
+# 2.15 mV on VSS, over the partition's 2.1 mV.
+set clock_buffers_padded [lmap leaf $leaves { lindex $leaf 0 }]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_macro_* [$inst getName]]} { lappend clock_buffers_padded $inst }
+}
+set_placement_padding -instances $clock_buffers_padded -left $clock_leaf_padding -right $clock_leaf_padding
+puts "clock: $moved leaf buffers centred on a VDD strap, $clock_leaf_padding sites free on each side of [llength $clock_buffers_padded] leaf and register file buffers"
 
 detailed_placement
 
