@@ -7,8 +7,9 @@ SHELL := /bin/bash
 
 BUILD ?= build
 
-# the testbench: the locked file with the project's patch, applied to a copy
-BENCH_TB := $(BUILD)/bench/tb/merida_pxb_tb.sv
+# the testbench and its reference model: the locked files with the project's patch, applied to copies
+BENCH_TB    := $(BUILD)/bench/tb/merida_pxb_tb.sv
+BENCH_MODEL := $(BUILD)/bench/tb/pxb_ref_pkg.sv
 
 include tools/tools.mk
 include $(wildcard flow/*.mk)
@@ -31,13 +32,15 @@ lock:
 	$(SIGNOFF) lock
 
 bench-tb: $(BENCH_TB)
-$(BENCH_TB): tb/merida_pxb_tb.sv tb/merida_pxb_tb.patch
+$(BENCH_MODEL): $(BENCH_TB)
+$(BENCH_TB): tb/merida_pxb_tb.sv tb/pxb_ref_pkg.sv tb/testbench.patch
 	$(call run_stage,$(BUILD)/bench,\
-	  tb/merida_pxb_tb.sv tb/merida_pxb_tb.patch,\
+	  tb/merida_pxb_tb.sv tb/pxb_ref_pkg.sv tb/testbench.patch,\
 	  ,\
-	  $(BENCH_TB),\
-	  rm -rf $(BUILD)/bench/tb && mkdir -p $(BUILD)/bench/tb && cp tb/merida_pxb_tb.sv $(BUILD)/bench/tb/ && \
-	    patch -s -p1 -d $(BUILD)/bench < tb/merida_pxb_tb.patch)
+	  $(BENCH_TB) $(BENCH_MODEL),\
+	  rm -rf $(BUILD)/bench/tb && mkdir -p $(BUILD)/bench/tb && \
+	    cp tb/merida_pxb_tb.sv tb/pxb_ref_pkg.sv $(BUILD)/bench/tb/ && \
+	    patch -s -p1 -d $(BUILD)/bench < tb/testbench.patch)
 
 bench-source: $(BENCH_TB)
 	$(SIGNOFF) run signoff/pxb_source.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/pxb_source
@@ -101,7 +104,7 @@ SOURCE_SIGNOFF_INPUTS = signoff/pxb_source.toml signoff/pxb_source.limits.toml d
 
 signoff-source: abstract-source $(BENCH_TB)
 	$(call run_stage,$(BUILD)/signoff/pxb_source,\
-	  $(SOURCE_SIGNOFF_INPUTS) $(BENCH_TB),\
+	  $(SOURCE_SIGNOFF_INPUTS) $(BENCH_TB) $(BENCH_MODEL),\
 	  JOBS=$(SIGNOFF_JOBS) RECORD=$(SIGNOFF_RECORD) PENDING=$(shell grep '^pxb_source:' signoff/pending | sha256sum | cut -c1-16),\
 	  $(BUILD)/signoff/pxb_source/report.json,\
 	  $(SIGNOFF) run signoff/pxb_source.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))

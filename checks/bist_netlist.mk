@@ -7,7 +7,7 @@ BIST_SEED           ?= 1
 BIST_TIMEOUT_S      := 1800
 BIST_MODELS         := $(BIST_BUILD)/cells/cells_R.v $(BIST_BUILD)/cells/cells_L.v $(BIST_BUILD)/cells/cells_SL.v \
   models/pxb_macro_fault_pkg.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
-BIST_BENCH          := tb/pxb_ref_pkg.sv $(BENCH_TB) checks/bist_netlist_tb.sv
+BIST_BENCH          := $(BENCH_MODEL) $(BENCH_TB) checks/bist_netlist_tb.sv
 BIST_SOURCE_FILES    = $(BIST_MODELS) $(TOP_RTL) $(BIST_BUILD)/pxb_source.v $(BIST_BENCH)
 BIST_TOP_FILES       = $(BIST_MODELS) $(BIST_BUILD)/pxb_source.v $(BIST_BUILD)/merida_pxb.v $(BIST_BENCH)
 

@@ -46,7 +46,7 @@
       "rtl/pxb_reset_tree.sv",
       "rtl/merida_pxb.sv",
       "models/pxb_macro_fault_pkg.sv",
-      "tb/pxb_ref_pkg.sv",
+      "build/bench/tb/pxb_ref_pkg.sv",
       "build/bench/tb/merida_pxb_tb.sv"
     ],
     "inc": [],
@@ -69,7 +69,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/pxb_ref_pkg.sv",
+  "model": "build/bench/tb/pxb_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64"
