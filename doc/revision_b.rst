@@ -1,5 +1,11 @@
-Revision B
-==========
+Revision B in metal (release 1.2)
+=================================
+
+This is the plan of release 1.2, which made revision B in metal on release 1.1's layouts. Since
+release 1.3 the flow lays out revision B from its RTL, and the change below, its scripts in
+``eco/`` and its sign-off configurations (``signoff/*_eco.toml``) are outside the build and CI.
+They run, with ``make signoff`` as it was then, at commit "README: the commit of the release 1.2
+CI run".
 
 Revision B changes two rules of the design after release 1.1 (revision A). A triangle beat whose
 reserved field ``[127:112]`` is not zero becomes a sequence error in ``pxb_source``, and the top's

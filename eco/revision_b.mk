@@ -1,3 +1,5 @@
+# Release 1.2's change, outside the build since release 1.3, which lays out revision B from its RTL.
+# It runs, included by the Makefile, at commit "README: the commit of the release 1.2 CI run".
 # Revision B: a metal-only change on the spare cells of both levels' released layouts. The RTL and
 # testbench patches are applied to copies under the build folder, and the revision is synthesized
 # afresh from them for the proofs; rtl/, tb/, constraints/ and flow/ stay those of revision A.
