@@ -44,10 +44,10 @@ buffer trunk along the spine to the die's centre, and a tree from there
 reaches the six partition clock pins and the spine registers. The top tree is
 balanced against the insertion delay of each partition, and the skew over
 every register of both levels is at most 120 ps. In the final layouts the
-clock reaches every register and macro clock pin of both levels between 466.3
-and 545.4 ps after the ``clk`` pin at the slow corner and between 262.7 and
-318.9 ps at the fast corner, read flat without uncertainty or derate, so the
-skew over both levels is 79.1 ps and 56.1 ps (release 1.1 build, README).
+clock reaches every register and macro clock pin of both levels between 487.1
+and 553.6 ps after the ``clk`` pin at the slow corner and between 278.7 and
+325.4 ps at the fast corner, read flat without uncertainty or derate, so the
+skew over both levels is 66.5 ps and 46.7 ps (release 1.3 build, README).
 
 Every crossing between ``clk`` and ``tck`` passes a two-flop synchronizer or is
 qualified by one. Each crossing is bounded to 740.7 ps with no hold check, and
@@ -392,7 +392,7 @@ group.
 All are regular-Vt cells. The NAND inputs are tied high through the group's
 TIEHI and every other input low through its TIELO, the flop's clock
 included, and every output is open. No point of a partition's core lies
-farther than 16.6 um from a group, and no point of the spine farther than
+farther than 16.5 um from a group, and no point of the spine farther than
 19.5 um. The kit has no multiplexer among the cells in use, so an AO22 with
 an inverter on its select stands in for one. A repair that takes a spare
 flop must move its clock pin from the tie to a nearby leaf clock net, whose
@@ -401,27 +401,23 @@ delay then changes, so that leaf and the flop's paths must be timed again.
 Timing results
 --------------
 
+From the release 1.3 build (README, Release 1.3):
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A, release 1.1
-     - revision B, release 1.2
+     - value
    * - top setup slack at 740.7 ps, slow corner, every mode
-     - +53.1 ps
-     - +53.6 ps
+     - +57.1 ps
    * - top hold slack, fast corner, every mode
-     - +5.7 ps
-     - +5.1 ps
+     - +3.6 ps
    * - partition setup slack, slow corner, every mode
-     - +65.6 ps
-     - +65.7 ps
+     - +73.5 ps
    * - partition hold slack, fast corner, every mode
-     - +9.4 ps
-     - +9.4 ps
+     - +9.8 ps
    * - setup and hold slack read flat over both levels
-     - +7.3 ps and +9.1 ps
-     - +6.7 ps and +9.1 ps
+     - +47.3 ps and +11.7 ps
 
 Views
 -----
@@ -566,42 +562,14 @@ partition's GDS.
 Revision B
 ----------
 
-Revision B changes the release 1.1 layout in metal only. A partition treats a
-triangle beat with a nonzero reserved field ``[127:112]`` as a sequence error,
-and IDCODE reads ``32'h2A75_0001`` (version 2), which is how software tells the
-revisions apart. Every cell stands where it stood in release 1.1, with the
-same master, and the pins, the outline and the supply grid are unchanged, so
-the partition's LEF of revision B equals revision A's pin for pin
-(``make check-handoff-eco-pins``) and the chip's floorplan and pin plan stand
-for both revisions. The views of revision B are in
-``build/handoff/revision_b/LEVEL/`` (``make handoff-eco``), in the same form
-as revision A's.
-
-.. list-table:: Spare cells that revision B uses
-   :header-rows: 1
-
-   * - level
-     - groups
-     - cells
-     - function
-   * - ``pxb_source``
-     - ``spare_g036`` (beside the reserved-field flops, near 89, 83 um),
-       ``spare_g037`` (105, 83 um), ``spare_g028`` (beside the kind check,
-       89, 65 um), ``spare_g029`` (one NAND2, 106, 66 um)
-     - 6 NAND2x1, 4 NOR2x1, 4 AO22x1 as AND2, 1 AO22x1, 2 AO21x1 as AND2, 2
-       INVx2: 19
-     - a triangle with a nonzero reserved field clears the kind parity check
-       of the head beat
-   * - ``merida_pxb``
-     - ``spare_g030`` (265, 141 um, in the spine beside the test access port)
-     - AO21x1, INVx2, NOR2x1: 3
-     - bit 29 of the data register captures 1 and bit 28 captures 0 under
-       IDCODE
-
-Each partition keeps 621 of its 640 spare cells (120 flops among them), and
-the top keeps 357 of its 360. The groups named above have fewer gates left,
-so a later repair near the ingress of a partition takes its gates from the
-groups around them.
+The delivered layouts are revision B, built from its RTL in release 1.3. A
+partition treats a triangle beat with a nonzero reserved field ``[127:112]``
+as a sequence error, and IDCODE reads ``32'h2A75_0001`` (version 2), which is
+how software tells the revisions apart. Revision A's layouts are release
+1.1's and revision B's earlier ones, made in metal on them, release 1.2's
+(README, Releases); both lack the repairs of release 1.3. Release 1.3 uses
+no spare cell: each partition keeps its 640 (120 flops among them) and the
+top its 360.
 
 Known limits
 ------------

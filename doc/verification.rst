@@ -424,11 +424,10 @@ counter wrap and parity". Every copy fails.
 Results
 -------
 
-The last run read the final layouts of both levels of the release 1.1 build
-(README, Release 1.1), with the parasitics that their flows extract, and the
+The last run read the final layouts of both levels of the release 1.3 build
+(README, Release 1.3), with the parasitics that their flows extract, and the
 drop and power files of both levels' whole sign-off runs, in the same clone,
-as the last step of its ``make signoff``; the equivalence proofs ran next in
-the same clone on the same files.
+as the last step of its ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +440,7 @@ the same clone on the same files.
      - pass, 13,981 flops in 16 chains
    * - ``check-scan-top``
      - final top and partition
-     - pass, 87,892 flops in 16 chains of 5,488 to 5,495
+     - pass, 87,892 flops in 16 chains
    * - ``check-xprop``
      - RTL
      - pass, control outputs known through 300 clk and 8 tck cycles after
@@ -451,7 +450,7 @@ the same clone on the same files.
      - pass, see below
    * - ``check-vt``
      - final top and partition
-     - pass, no SLVT cells (246,801 RVT and 72,799 LVT in the die)
+     - pass, no SLVT cells (238,691 RVT and 71,158 LVT in the die)
    * - ``check-top-floorplan``
      - final top, partition abstract
      - pass, 505.44 x 252.72 um (aspect 2.0000), channels 8.208 um, 3,960
@@ -462,20 +461,11 @@ the same clone on the same files.
        with the vertex macro fault
    * - ``check-ir``
      - whole sign-off runs of both levels
-     - pass, maps and hot spots of both levels
+     - pass, worst 1.995 mV (partition VDD) and 5.137 mV (top VSS)
    * - ``check-top-drop``
      - final top, the sign-off's powers
-     - pass, 1.622% VDD at ``u_source5`` and 1.667% VSS at ``u_source3``
-       against 2.1% (2.328% and 2.244% on the first 1.1 build's grid, run
-       record "merida_pxb: the own drop check on the 1.1 die")
-   * - ``prove-source``
-     - final partition
-     - pass (equivalent, with ``scan_en`` at 0 and the eight register files
-       compared at their pins)
-   * - ``prove-top``
-     - final top
-     - pass (equivalent, with ``scan_en`` at 0 and the six partitions
-       compared at their pins)
+     - pass, 1.619% VDD at ``u_source5`` and 1.663% VSS at ``u_source3``
+       against 2.1%
 
 The flat timing gave the figures below. The three modes read the same clock
 arrivals.
@@ -486,79 +476,43 @@ arrivals.
    * - figure
      - value
    * - setup slack, ``func`` and ``bist``, slow
-     - 7.3 ps (``u_source1/u_ingress.geo_ready`` to the output
-       ``geo1_ready``, through three of the top's hold buffers, against the
-       port's budget)
+     - 47.3 ps (the input ``lnk0_credit`` to
+       ``u_output_lnk0.credit_return``, against the port's budget)
    * - setup slack, ``shift``, slow
-     - 388.8 ps (``u_bist_control.fail_centre[3]`` to ``u_tap.dr_shift[9]``,
-       a ``clk`` to ``tck`` crossing bounded to one ``clk`` period)
-   * - hold slack, slow and fast
-     - 49.1 ps and 9.1 ps (``func``, ``bist``), 28.6 ps and 9.1 ps
-       (``shift``), at FF ``geo0_data[77]`` into
-       ``u_source0/u_ingress.arrival[77]``
+     - 493.9 ps (``u_source5/err`` to ``u_error_status.u_status_sync``'s
+       first stage, a ``clk`` to ``tck`` crossing bounded to one ``clk``
+       period)
+   * - hold slack, fast
+     - 11.7 ps (``func``, ``bist``: ``u_output_ras1.port_flit[14]`` to the
+       output ``ras1_flit[14]``), 9.8 ps (``shift``: a scan hop inside a
+       partition's link order queue)
    * - clock skew over the hierarchy, ``clk``
-     - 79.1 ps at SS (466.3 to 545.4 ps), 56.1 ps at FF (262.7 to 318.9 ps)
+     - 66.5 ps at SS (487.1 to 553.6 ps), 46.7 ps at FF (278.7 to 325.4 ps)
    * - clock skew over the hierarchy, ``tck``
-     - 31.6 ps at SS, 19.6 ps at FF
+     - 28.4 ps at SS, 21.9 ps at FF
    * - launch-to-capture skew with uncertainty and derates
-     - 114.5 ps (setup), 96.4 ps (hold)
-
-The first 1.1 build's worst flat setup, 10.2 ps, lay on the same output
-path (``geo1_ready``); this description and the README gave it as the BIST
-status crossing into ``u_tap.dr_shift``, which is the worst path of the
-``tck`` group (389.0 ps then, 388.8 ps now) and not the worst of the mode.
+     - 97.3 ps (setup), 78.3 ps (hold)
 
 An earlier reading took the layout stages' own constraints hook, whose extra
 margins read the partition about 65 ps worse than the sign-off does, and
 failed at -65.7 ps. The check reads plainly, as the sign-off does.
 
-Revision B
-----------
+Testbench patch
+---------------
 
-Revision B's bench is the testbench patch applied to a copy (run record
-"Revision B testbench"): twelve runs, of which ``+test=reserved`` and
-``+test=idcode`` are new and fail on revision A, and the parity run keeps its
-stimulus with its expectation changed by the rule. Its whole sign-off at each
-level runs the bench on the RTL and on both netlists, coverage and mutants
-drawn from the patched RTL.
-
-The partition's mutants leave the same three survivors as revision A's, with
-the same reasons (section Mutant survivors): ``pxb_output_queues`` line 58,
-``pxb_packer`` line 138, and ``pxb_ingress`` line 234 of the patched copy,
-which is line 231 of revision A. At the top, the one survivor is
-revision A's too, ``pxb_tag_lookup`` line 66, and coverage is 99.6% of lines
-and 95.5% of branches.
-
-The own checks run on revision B's layouts with the same targets as revision
-A's, on the netlists written from revision B's final DEF files, its
-parasitics and its whole sign-off runs (``make checks-eco``, the last step of
-``make signoff``). In the release 1.2 build all of them passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result on revision B
-   * - ``check-scan``
-     - pass, 13,981 flops in 16 chains (partition), 87,892 in 16 chains
-       (die)
-   * - ``check-xprop``
-     - pass, on the patched RTL
-   * - ``check-flat-timing``
-     - pass, +6.7 ps setup (the same ``geo1_ready`` output path as
-       revision A's +7.3 ps), +9.1 ps hold, skew 79.1 ps at SS and 56.1 ps at
-       FF
-   * - ``check-vt``
-     - pass, no SLVT cells (246,801 RVT and 72,799 LVT in the die)
-   * - ``check-top-floorplan``
-     - pass, as revision A's
-   * - ``check-ir``
-     - pass, worst 1.959 mV (partition VDD) and 4.721 mV (top VSS)
-   * - ``check-top-drop``
-     - pass, 1.622% VDD and 1.667% VSS against 2.1%
-   * - ``check-bist-netlist``
-     - pass, BIST passes clean at both levels and reads ``BIST fail
-       111111`` with the vertex macro fault, with revision B's bench
+The testbench and its reference model are locked files, and the project's
+patch ``tb/testbench.patch`` changes both. ``make bench-tb`` applies it to
+copies under ``build/bench`` for the design descriptions, the sign-off and the
+BIST test on the routed netlists. The patch holds revision B's checks (run record
+"Revision B testbench": ``+test=reserved``, ``+test=idcode`` and the parity
+run's changed expectation) and one directed case for each of the three
+repairs of release 1.3 (run record "Three repairs: the directed cases"),
+inside the runs that hold their subject, since the sign-off allows twelve
+runs: a test access port reset in mid-traffic in ``+test=idcode``,
+BIST_STATUS captured around a core reset and a new run in ``+test=bist``,
+and ``geo_ready`` in the first cycle of the internal reset in
+``+test=reset``. Each of the three runs fails on release 1.2's RTL and passes
+on release 1.3's.
 
 Mutant survivors
 ----------------
@@ -569,7 +523,8 @@ run left the eight survivors below, four drawn in ``u_source0`` by the
 partition's run and four drawn over the whole top. The release 1.1 runs left
 four of them: ``pxb_output_queues`` line 58, ``pxb_packer`` line 138 and
 ``pxb_ingress`` line 231 in the partition, and ``pxb_tag_lookup`` line 66 at
-the top. Each case below was run on a copy of the RTL
+the top, and the release 1.3 runs left the same four (``pxb_ingress`` line 244
+in its RTL). Each case below was run on a copy of the RTL
 with its mutant written in by hand, in the named instance only, and fails
 there. A line without a run gives the reason why no input sequence at the
 top's ports changes an output, or none that the specification defines.

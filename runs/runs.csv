@@ -82,3 +82,8 @@ ci-gate-faults,pxb_source,final,,,,,,,"make check-ci-faults on the release 1.1 p
 revision-b-release,pxb_source,final,65.7,0,9.4,,0,8566,"release 1.2 build, signoff run signoff/pxb_source_eco.toml --release: SIGNOFF PASS, 30 passed, record 17 of 17"
 revision-b-release,merida_pxb,final,53.6,0,5.1,,0,4172,"release 1.2 build, signoff run signoff/merida_pxb_eco.toml --release: SIGNOFF PASS, 31 passed, record 20 of 20"
 ci-gate-faults,both,ci,,,,,,,".ci/run in a clean clone with an empty HOME, alone, at release 1.2: pass in 2,113 s (was 2,648 s at 1.1); layout gates 919 s and 596 s (were 1,752 s and 1,392 s)"
+repairs-bench,both,rtl,,,,,,,"three directed cases in +test=idcode, +test=bist and +test=reset: on release 1.2's RTL BENCH FAIL with 5,420, 4 and 14 errors; on release 1.3's RTL all twelve runs BENCH PASS (13.7 s of simulation)"
+release-1.3,pxb_source,final,78.3,0,12.0,,0,8550,"first release 1.3 build, clean clone of commit 'Documents: what the design does ...': SIGNOFF FAIL, 26 passed, failed ir only: VSS 0.307% (2.15 mV at clkbuf_macro_2, abutted by a flop and a repair buffer); VDD 0.299% (2.09 mV at clkbuf_leaf_69_clk)"
+release-1.3,pxb_source,final,73.5,0,9.8,,0,8426,"release 1.3 build, make signoff in a clean clone of the 1.3 commit: SIGNOFF PASS, 28 passed; register file clock buffers padded; drop 0.285% VDD 0.274% VSS; 85.51 mW; mutants 93.3% and 95.0%; coverage 99.6% and 99.6%"
+release-1.3,merida_pxb,final,57.1,0,3.6,,0,3957,"release 1.3 build, same make run: SIGNOFF PASS, 29 passed; drop 0.724% VDD 0.734% VSS; 538.1 mW; mutants 96.7% and 100%; own checks pass, flat +47.3/+11.7 ps, skew 66.5/46.7 ps, own drop 1.619%/1.663%"
+ci-1.3,both,ci,,,,,,,".ci/run in a clean clone of commit 'Documents: what the design does ...' with an empty HOME, beside the first release 1.3 build's partition sign-off: pass in 2,053 s"
