@@ -544,11 +544,14 @@ when every one of them fails.
      - the partition's ``func`` SDC with the port ``geo_kpar`` named
        ``geo_kparity``
 
-On the release 1.1 build (README, Release 1.1), ``make handoff`` passed
-every check. Each Liberty view lay within 1.3 ps of its level's routed
-timing: the partition's within 0.65 ps at the slow corner and 0.49 ps at the
-fast one, the top's within 1.25 ps and 0.88 ps, in clock-to-output. ``make
-check-handoff-bad`` saw each check fail on its bad input there.
+On the release 1.3 build (README, Release 1.3), ``make handoff`` passed
+every check. Each Liberty view lay within 4.3 ps of its level's routed
+timing, against the check's 5 ps: the partition's within 4.24 ps at the slow
+corner and 2.09 ps at the fast one, both in the setup of ``rst_n``, which
+now reaches the ready register as well as the partition's reset register,
+and within 0.75 ps elsewhere; the top's within 1.29 ps and 0.77 ps.
+``make check-handoff-bad`` saw each of the nine checks fail on its bad input
+there.
 
 Each GDS holds only layers of the kit: those of the kit's cells, the routing
 layers and the die area on 235/0, which is the ``DIEAREA`` layer of the kit's
