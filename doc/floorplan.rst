@@ -347,17 +347,17 @@ between them.
    * - partition
      - from its M6 pins to its rails
      - 0.3%
-     - 0.280% (VDD), 0.274% (VSS), release 1.1
+     - 0.285% (VDD), 0.274% (VSS), release 1.3
    * - top
      - from the bumps to the partition pins and the top's cells
      - 2.1%
-     - 0.63% (VDD) and 0.67% (VSS) by the sign-off of the release 1.1 build,
+     - 0.72% (VDD) and 0.73% (VSS) by the sign-off of the release 1.3 build,
        with the partition's supply pins in pieces (IR drop description);
-       1.62% and 1.67% by ``make check-top-drop``
+       1.62% and 1.66% by ``make check-top-drop``
    * - whole die
      - from the bumps to any rail
      - 2.4%
-     - at most 0.95% (the two levels' worst added, release 1.1)
+     - at most 1.02% (the two levels' worst added, release 1.3)
 
 The grid-only drop analysis of the top floorplan (``make irgrid-top``) runs
 at the virus power that the sign-off measured on the release 1.0 layouts,
@@ -435,8 +435,9 @@ the starting one.
      - measured
    * - skew over both levels
      - at most 120 ps
-     - 79.1 ps at SS and 56.1 ps at FF, the spread of clock arrival over every register and macro
-       clock pin, flat, without uncertainty or derate (release 1.1 build)
+     - 66.5 ps at SS and 46.7 ps at FF, the spread of clock arrival over every register and macro
+       clock pin, flat, without uncertainty or derate (release 1.3 build)
    * - partition insertion delay
      - set by the partition's tree
-     - 175 to 226 ps at SS, 104 to 133 ps at FF
+     - 170 to 243 ps at SS, 101 to 145 ps at FF, register file clock pins
+       included (the views' clock reports of the release 1.3 build)

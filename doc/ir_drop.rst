@@ -46,6 +46,14 @@ straps, and one more M6 pair over the top rows.
      - 0.280% (1.96 mV)
      - 0.274% (1.92 mV)
      - +30.1 ps, +5.9 ps (flow)
+   * - release 1.3, register file clock buffers crowded by repair cells
+     - 0.299% (2.09 mV)
+     - 0.307% (2.15 mV)
+     - +78.3 ps, +12.0 ps
+   * - release 1.3, register file clock buffers padded as the leaf buffers
+     - 0.285% (1.99 mV)
+     - 0.274% (1.92 mV)
+     - +73.5 ps, +9.8 ps
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +84,13 @@ beside the VSS strap of the pair, and keeps four free sites on each side of
 it through the later legalizations (run record "pxb_source: leaf clock
 buffers on the straps"). The worst places are then the tag register files'
 pins again.
+
+On the release 1.3 core the register file clock buffer ``clkbuf_macro_2``, on
+its VDD strap but abutted by a flop and a repair buffer, read 2.15 mV on VSS.
+The register file clock buffers now keep the leaf buffers' free sites too
+(run record "Release 1.3: revision B laid out with the three repairs"). The
+worst places are then the clock root buffer on VDD (1.99 mV) and the tag
+register files' pins on VSS (1.92 mV).
 
 Top
 ---
