@@ -128,7 +128,8 @@ Top ports (``merida_pxb``)
      - in, in, in, out
      - 1
      - west
-     - test access port, on ``tck``; ``tdo`` changes on the falling edge
+     - test access port, on ``tck``; ``tdo`` changes on the falling edge,
+       and is 0 while the port's reset lasts
    * - ``trst_n``
      - in
      - 1

@@ -223,10 +223,12 @@ also on a missing netlist, a simulator error or a run that takes more than
 The kit's flops start from a random draw (``BIST_SEED``, 1 by default), as
 in the sign-off's gate-level runs, and every other register starts at 0,
 including the top RTL and the words of the register files. From an unknown
-start the partition level fails in its first traffic. The top RTL holds
-``bist_run`` unknown for the first 100 ``clk`` cycles, until the reset of
-the test access port has come through its synchronizers, while the core
-reset of the partitions ends after 12. The partition's own register of
+start the partition level fails in its first traffic. In the release 1.1
+build's runs the top RTL held ``bist_run`` unknown for the first 100 ``clk``
+cycles, until the reset of the test access port had come through its
+synchronizers, while the core reset of the partitions ended after 12. The
+port's reset is now asserted at once by ``trst_n``, which the testbench holds
+low from the start. The partition's own register of
 ``bist_run`` has no reset, so the BIST engine's ``started`` flag then stays
 unknown in the gates, where the RTL reads the unknown start condition as
 false.
