@@ -491,3 +491,13 @@ the one cell that computes it with two loads, the IDCODE capture term in every
 test access port state, the tie levels of the spare inputs left tied, the
 scan and hold paths of the new gates, and a reroute of the 45 listed nets
 alone.
+
+The three repairs of release 1.3 (the test access port's asynchronous reset,
+the BIST results' crossing as a failed and a passed bit, and ``geo_ready``
+cleared from the partition's reset input) were read the same way by a
+reviewer with no part in them, after the release build's sign-off. The
+reading worked resets at awkward moments, a run finishing or starting near a
+core reset (40 reset phases in simulation), ``trst_n`` with and without
+``tck``, the release edges, the negedge ``tdo`` register and the ready
+handshake around reset entry and exit, and showed no fault, so no case is
+added. It did not read the flow and sign-off configurations.
