@@ -87,3 +87,4 @@ release-1.3,pxb_source,final,78.3,0,12.0,,0,8550,"first release 1.3 build, clean
 release-1.3,pxb_source,final,73.5,0,9.8,,0,8426,"release 1.3 build, make signoff in a clean clone of the 1.3 commit: SIGNOFF PASS, 28 passed; register file clock buffers padded; drop 0.285% VDD 0.274% VSS; 85.51 mW; mutants 93.3% and 95.0%; coverage 99.6% and 99.6%"
 release-1.3,merida_pxb,final,57.1,0,3.6,,0,3957,"release 1.3 build, same make run: SIGNOFF PASS, 29 passed; drop 0.724% VDD 0.734% VSS; 538.1 mW; mutants 96.7% and 100%; own checks pass, flat +47.3/+11.7 ps, skew 66.5/46.7 ps, own drop 1.619%/1.663%"
 ci-1.3,both,ci,,,,,,,".ci/run in a clean clone of commit 'Documents: what the design does ...' with an empty HOME, beside the first release 1.3 build's partition sign-off: pass in 2,053 s"
+ci-1.3,both,ci,,,,,,,".ci/run in a clean clone of commit 'README: release 1.3 signed off, ...' with an empty HOME, a review's simulations beside it: pass in 1,791 s"
