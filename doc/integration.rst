@@ -94,10 +94,11 @@ fill would leave an owner out of step (the design review, case DR-13).
 The test access port has no power-up state. The board holds ``trst_n`` low
 from power-up until the port is first used, so that the port's controller
 cannot walk from its power-up state once ``tck`` runs. A reset by ``tms``
-alone (five ``tck`` cycles with ``tms`` high) passes Update-DR when it starts
-in Exit1-DR or Exit2-DR, and with BIST_CTRL as the instruction that loads the
-run bit and starts a BIST run, so a port whose state is unknown is reset with
-``trst_n``.
+alone (five ``tck`` cycles with ``tms`` high) passes or leaves Update-DR when
+it starts in Shift-DR, Exit1-DR, Pause-DR, Exit2-DR or Update-DR, and with
+BIST_CTRL as the instruction and a 1 in its shift bit (from Shift-DR, ``tdi``
+high at the first edge) that starts a BIST run, so a port whose state is
+unknown is reset with ``trst_n``.
 
 Die number strap
 ----------------

@@ -50,7 +50,7 @@ gds = "build/merida_pxb/final/merida_pxb.gds"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_control.failed_centre", "u_bist_control.passed_centre", "u_output_lnk0.error", "u_output_lnk1.error", "u_output_lnk2.error", "u_output_ras0.error", "u_output_ras1.error", "u_source*.err", "u_tap.bist_run"]
-reason = "levels that hold until a reset or a new run, each bit through its own two-stage synchronizer (u_result_sync and u_status_sync into tck, u_run_sync into clk); of a partition's failed and passed bits only one changes at a time (+test=status)"
+reason = "levels that hold until a reset or a new run, each bit through its own two-stage synchronizer (u_result_sync and u_status_sync into tck, u_run_sync into clk); of a partition's failed and passed bits only one changes at a time (+test=bist)"
 
 # resets
 [[crossing]]
